@@ -4,7 +4,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all ci bench mutants coverage early reset-sim reset-sim-fault
+.PHONY: all ci bench mutants coverage early reset-sim reset-sim-fault queue-bound queue-bound-fault bench-rule-fault
 .PHONY: layout-image signoff signoff-run own-checks m7-check m7-check-fault vt-check vt-check-fault final-floorplan-check
 
 SIGNOFF := signoff run signoff/iw.toml -j 6
@@ -25,7 +25,7 @@ early: place
 	$(SIGNOFF) --early $(IW_RESULTS)/3_place.odb --out build/signoff-early
 
 # everything that runs on each landing
-ci: mutants early check-floorplan-fault reset-sim reset-sim-fault
+ci: mutants early check-floorplan-fault reset-sim reset-sim-fault queue-bound queue-bound-fault bench-rule-fault
 
 check-floorplan-fault: place
 
@@ -64,6 +64,33 @@ vt-check-fault:
 	@if openroad -python -exit scripts/check_vt_share.py build/vt-check-fault/bad.odb; then \
 	  echo "vt-check-fault: an all-SLVT database passed"; exit 1; fi
 	@echo "vt-check-fault: the check refused the all-SLVT database"
+
+# the bench's own check of the sender rules must stop a run in which the sender breaks one
+BENCH_FILES = $(IW_VERILOG_FILES) model/fakeregfile_32x46.sv tb/cells/ICGx1_ASAP7_75t_L.v \
+  tb/cells/DFFASRHQNx1_ASAP7_75t_L.v tb/iw_model.sv tb/iw_tb.sv
+
+bench-rule-fault:
+	@mkdir -p build/bench-rule-fault
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module iw_tb \
+	  --Mdir build/bench-rule-fault/obj -o bench $(BENCH_FILES) > build/bench-rule-fault/build.log 2>&1 \
+	  || { tail -20 build/bench-rule-fault/build.log; exit 1; }
+	build/bench-rule-fault/obj/bench +test=config +break_rule=disabled_slot +period_ns=1.25 \
+	  > build/bench-rule-fault/run.log 2>&1 || true
+	@grep -m1 'sender: disp_valid' build/bench-rule-fault/run.log \
+	  || { tail -5 build/bench-rule-fault/run.log; echo "bench-rule-fault: the broken sender rule was not reported"; exit 1; }
+	@grep -q '^BENCH FAIL' build/bench-rule-fault/run.log && ! grep -q '^BENCH PASS' build/bench-rule-fault/run.log \
+	  || { echo "bench-rule-fault: the run did not end in BENCH FAIL"; exit 1; }
+	@echo "bench-rule-fault: the bench refused the valid slot on a disabled port"
+
+# depth of each port's displaced-result queue against every grant sequence
+queue-bound:
+	$(PYTHON_EXE) scripts/displacement_bound.py rtl/iw_wakeup.sv
+
+# a one-entry queue must be refused
+queue-bound-fault:
+	@if $(PYTHON_EXE) scripts/displacement_bound.py rtl/iw_wakeup.sv --capacity 1; then \
+	  echo "queue-bound-fault: a one-entry queue passed"; exit 1; fi
+	@echo "queue-bound-fault: the check refused a one-entry queue"
 
 # four-state reset simulation in Icarus
 RESET_SIM_MODELS = model/fakeregfile_32x46.sv tb/cells/ICGx1_ASAP7_75t_L.v tb/cells/DFFASRHQNx1_ASAP7_75t_L.v tb/iw_reset_tb.sv

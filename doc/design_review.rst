@@ -45,8 +45,8 @@ plan as listed below. Runs named ``+test=...`` are runs of the testbench
      - serious
      - A 2-bit latency class per micro-op (``disp_latency``) of 1, 2 or 3
        cycles or variable. A fixed-latency result is broadcast on its port's
-       result slot at grant plus *L*, and each port reserves its coming slots.
-       Loads keep the late tags.
+       result slot at grant plus *L*. Loads keep the late tags. The slot
+       reservation first planned here was replaced after S4.
      - ``+test=latency``
    * - R4
      - The sender's ready bits counted load tags only when seen at issue,
@@ -71,11 +71,9 @@ plan as listed below. Runs named ``+test=...`` are runs of the testbench
        that the micro-op kept from emptying.
      - serious
      - Enables apply from the cycle after the packet. Disables and the depth
-       limit wait for an empty window. A residue remains: when micro-ops behind
-       a disabled port hold the window at its depth limit, ``disp_ready`` is
-       low and no packet can be taken, so only a flush frees the window. The
-       interface document makes it the sender's duty not to fill the window
-       behind a disabled port.
+       limit wait for an empty window. The residue, micro-ops behind a
+       disabled port holding the window at its depth limit, is closed by the
+       sender rule of S2.
      - ``+test=config``
    * - R7
      - ``disp_ready`` stayed high for up to three edges after ``rst_n`` fell,
@@ -125,6 +123,71 @@ plan as listed below. Runs named ``+test=...`` are runs of the testbench
        column's interior.
      - ``make check-floorplan`` (orientation), ``signoff`` macros and grid
        checks
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave the cases below.
+S4 was run on the frozen RTL first and failed there. S1 to S3 were settled in
+the interface document and run on the RTL, whose dispatch, flush and retire
+logic they exercise was not changed for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A bundle waiting under a full window when a flush arrives was neither
+       dropped nor cleared. Held unchanged, wrong-path micro-ops would enter
+       after the flush. Replaced, the new bundle could inherit a match kept
+       for the old one and issue before its producer.
+     - serious
+     - A flush cancels a waiting bundle, and the sender then presents only
+       bundles that follow the flush. The block already cleared its kept
+       matches on every ``flush_valid``.
+     - ``+test=race``
+   * - S2
+     - A micro-op in a disabled port's bank could block the packet that would
+       enable the port, either by filling the window or behind a depth-limit
+       packet that waits for an empty window.
+     - serious
+     - The sender keeps ``disp_valid[p]`` low while port *p* is disabled.
+       Disables apply only to an empty window, so no micro-op is stranded.
+     - ``+test=config``, with the bench's own assertion of the rule
+   * - S3
+     - Entries retired in cycle *R* are reported in *R* + 2, and a
+       ``flush_all`` in *R* + 1 said that every entry is squashed. A sender
+       restoring its map at the flush would re-execute them.
+     - serious
+     - Retirements are final and are reported after a flush. The sender
+       commits the reports of the two cycles after a flush before it
+       restores its map.
+     - ``+test=flush_all``
+   * - S4
+     - With result slots reserved at grant, a stream of younger three-cycle
+       grants kept an older single-cycle micro-op from requesting, because
+       each cycle's slot was already held. On the RTL of commit 05e6947 the
+       directed case of ``+test=latency`` issued the dependent 28 cycles after
+       its producer instead of one.
+     - serious
+     - Requests no longer wait for a slot. The shortest latency takes a
+       contested slot, and displaced results wait in a two-entry queue for a
+       slot that no grant claims. A micro-op whose result is queued does not
+       retire, so its tag is not freed before the broadcast.
+     - ``+test=latency``, ``make queue-bound``
+   * - S5
+     - The block is extracted with the reserved M7 tracks empty, but the top
+       fills them with buses beside the block's M7 wires, adding coupling that
+       sign-off does not see.
+     - moderate
+     - A setup run on parasitics extracted with wires on every reserved track
+       and the coupling to them counted twice.
+     - ``make m7-bus-timing``
 
 The runs ``+test=workload`` and ``+test=dependent`` measure the throughput
 and the dependent-issue figures and answer to no single finding.

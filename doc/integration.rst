@@ -238,8 +238,9 @@ instruction window":
 
    * - Obligation
      - Section
-   * - A presented bundle stays unchanged until it is taken and is never
-       withdrawn.
+   * - A presented bundle stays unchanged until it is taken. It is withdrawn
+       only at a flush, after which only bundles that follow the flush are
+       presented.
      - Dispatch
    * - Source ready bits account for every broadcast and late tag up to the
        cycle before the bundle is first presented.
@@ -247,6 +248,13 @@ instruction window":
    * - A configuration packet rides in slot 0 with ``disp_config``, and its
        disables and depth limit wait for an empty window.
      - Configuration
+   * - While port *p* is disabled, ordinary bundles keep ``disp_valid[p]``
+       low.
+     - Configuration
+   * - Retirements reported in the two cycles after a flush are committed
+       before the register map is restored, tags are freed or the restart
+       point is chosen.
+     - Completion and retire
    * - No completion and no late tag is sent for a squashed micro-op after the
        flush cycle. The flush for a mispredicted branch arrives no later than
        the branch's completion. A freed tag may be reused from the cycle after
@@ -255,6 +263,22 @@ instruction window":
    * - After an exception is retired, retire resumes only after
        ``flush_all``.
      - Completion and retire
+   * - A micro-op is completed no earlier than the cycle after it appears on
+       its issue port.
+     - Completion and retire
    * - ``rst_n`` does not rise within the synchroniser's setup and hold
        window.
      - Reset
+
+Result write-back
+-----------------
+
+A broadcast on ``iss_wake_tag[p]`` wakes the consumers of the result with
+that tag, which the execution side must then be able to deliver to them. A
+single-cycle result is always
+broadcast in the slot after its grant. A two- or three-cycle result that meets
+a shorter one on the same slot is broadcast later, from the port's
+displaced-result queue of at most two entries. The execution side of port *p*
+must therefore keep such a result, in the same order, until its tag is
+broadcast. Two result registers a port are enough, and a result squashed by a
+flush is never broadcast and can be dropped.

@@ -238,9 +238,10 @@ shown. Entry fields are held for every entry.
    * - *RS* (retire stopped)
      - 0
      - An exception has retired and no ``flush_all`` followed
-   * - *R1[p]*, *R2[p]*
-     - 0
-     - Port *p*'s result slots one and two cycles ahead are reserved
+   * - *Q[p]*
+     - empty
+     - Port *p*'s displaced results, at most two, in the order they were
+       displaced
 
 .. list-table:: Entry fields
    :header-rows: 1
@@ -278,7 +279,10 @@ Dispatch
 
 A bundle is taken at the end of cycle *t* when ``disp_ready`` and at least one
 ``disp_valid`` bit are high. The sender must hold the bundle unchanged until it
-is taken, and may not withdraw it. A bundle is a configuration packet when
+is taken, and may not withdraw it except at a flush. A flush cancels a bundle
+that is waiting: from the cycle after ``flush_valid`` the sender presents only
+bundles that follow the flush, and the first of them counts as first presented.
+A bundle is a configuration packet when
 ``disp_config`` and ``disp_valid[0]`` are both high, and an ordinary bundle
 otherwise.
 
@@ -309,8 +313,8 @@ matches. The ready bit written into the entry is the OR of the sender's bit,
 a match in any earlier cycle of the same presentation, and a match in the cycle
 in which the bundle is taken. The kept matches are cleared at the end of any
 cycle in which the bundle is taken, no ``disp_valid`` bit is high, or
-``flush_valid`` is high. After a flush the sender presents only bundles that
-follow the flush, and their ready bits follow the rule above.
+``flush_valid`` is high. A bundle presented after a flush therefore never
+inherits a match made for the bundle that the flush cancelled.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -337,12 +341,14 @@ of its disable bits, *D* becomes *d* rounded down to a multiple of 4 and
 clamped to the range 4 to ``ENTRIES``, and *CP* is cleared, so ``disp_ready``
 rises in cycle *u* + 1.
 
-A disabled port grants nothing. A micro-op in its bank waits until the port is
-enabled again or a flush removes it. Because enables apply at once, a packet
-that enables the port can be taken while the window still holds such a
-micro-op, whenever ``disp_ready`` is high. If such micro-ops hold the window at
-its depth limit, ``disp_ready`` stays low and only a flush frees the window, so
-the sender must not fill the window behind a disabled port.
+A disabled port grants nothing. From the cycle after it presents a packet that
+disables port *p* until a packet that enables *p* is taken, the sender must
+keep ``disp_valid[p]`` low in every ordinary bundle. Slot *p* then writes
+bubbles, which retire without issue. A disable applies only to an empty window,
+so no micro-op is ever left in a disabled bank, and the packet that enables the
+port again is never held back by one. A micro-op that breaks this rule waits
+until its port is enabled or a flush removes it, and the window can stop
+accepting bundles until a flush.
 
 Select and issue
 ----------------
@@ -353,10 +359,10 @@ In cycle *t* entry *e* of bank *p* requests port *p* when all of these hold:
 - each source is ready, where a source is ready when its ready bit is 1 or its
   tag equals a valid ``iss_wake_tag`` of cycle *t* (late tags of cycle *t* do
   not count until cycle *t* + 1);
-- ``E[p]`` is 1;
-- its result slot is free: with has_dst 1 and latency 1, *R1[p]* is 0; with
-  has_dst 1 and latency 2, *R2[p]* is 0. Latency 3, variable latency and
-  has_dst 0 need no check.
+- ``E[p]`` is 1.
+
+The result slot does not take part in the request, so a ready micro-op is never
+refused for it.
 
 Port *p* grants the oldest requesting entry of its bank (least age) and sets
 its issued bit. A micro-op granted in cycle *t* is driven on port *p* in cycle
@@ -367,12 +373,28 @@ Result-tag broadcast
 ~~~~~~~~~~~~~~~~~~~~
 
 A micro-op with has_dst 1 and fixed latency *L*, granted on port *p* in cycle
-*t*, is broadcast on port *p*'s slot in cycle *t* + *L*:
-``iss_wake_valid[p]`` is high with ``iss_wake_tag[p]`` set to its destination
-tag. The grant reserves that slot, which sets *R1[p]* in cycle *t* + 1 for
-*L* = 2, *R2[p]* in cycle *t* + 1 for *L* = 3, and *R1[p]* in cycle *t* + 2
-for *L* = 3. No two broadcasts therefore meet on one slot. Variable-latency
-micro-ops do not broadcast. Their dependents are woken by ``late_tag``.
+*t*, claims port *p*'s slot in cycle *t* + *L*. The micro-op that is broadcast
+in a slot has ``iss_wake_valid[p]`` high and its destination tag on
+``iss_wake_tag[p]``. Variable-latency micro-ops do not broadcast. Their
+dependents are woken by ``late_tag``.
+
+Up to three grants can claim slot *s*: one of latency 1 from cycle *s* - 1, one
+of latency 2 from *s* - 2 and one of latency 3 from *s* - 3. The shortest
+latency is broadcast in *s*. Each other claim joins the tail of *Q[p]*, latency
+3 ahead of latency 2. In a slot that no grant claims, the result at the head of
+*Q[p]* is broadcast and leaves the queue. A single-cycle producer is therefore
+always broadcast in the cycle after its grant, and a displaced result is
+broadcast late but never lost. With one grant a port each cycle, *Q[p]* never
+holds more than two results. A micro-op does not retire while its result waits
+in *Q[p]*, so its tag cannot be freed and reused, nor its entry written again,
+before the broadcast.
+
+Slot *s* is decided at the end of cycle *s* - 1. A grant or result squashed
+by a flush before cycle *s* - 1 takes no part. A flush in cycle *s* - 1 itself
+changes neither which claim or queued result takes slot *s* nor the order of
+*Q[p]*. If the one that takes slot *s* is squashed by it, slot *s* carries no
+broadcast, and every result that it squashes leaves *Q[p]* at the end of the
+cycle.
 
 Every entry in the window compares its sources with the four broadcast tags
 and the two late tags of every cycle, and sets its ready bit at the end of the
@@ -386,17 +408,24 @@ Completion and retire
 *t*, provided that the entry is valid, not a bubble and issued at the start of
 *t*, and is not squashed by a flush in cycle *t*. Any other completion is
 ignored. Two completions of one entry in one cycle both apply, in either
-order.
+order. The sender completes a micro-op no earlier than the cycle after it
+appears on its issue port. Its result slot is then already decided, so a
+displaced result is in *Q[p]* before the micro-op can be done.
 
 In cycle *t*, with *RS* at 0, the block retires entries *H*, *H* + 1, *H* + 2
 and *H* + 3 in that order, and stops at the first one that is not in the
-window or not done (as it stands at the start of *t*). It also stops after an
+window, not done, or has its result waiting in *Q[p]* (each as it stands at
+the start of *t*). It also stops after an
 entry with exception 1, which sets *RS*, and in a flush cycle it stops as
 described under Flush. *H* advances and *O* shrinks by the number retired.
 With *RS* at 1 nothing retires.
 
 Entries retired in cycle *t* appear on lanes 0 upwards in cycle *t* + 2, oldest
-first. ``ret_valid[i]`` is high for a retired micro-op and low for a retired
+first. A retirement is final. It is reported even when a flush, ``flush_all``
+included, arrives in cycle *t* + 1 or *t* + 2, and a flush squashes only
+entries still in the window. The sender must therefore take the reports of the
+two cycles after a flush into its committed state before it restores its
+register map, frees tags or picks the restart point. ``ret_valid[i]`` is high for a retired micro-op and low for a retired
 bubble and for every lane beyond the retired count. ``ret_record``,
 ``ret_dst_tag``, ``ret_has_dst`` and ``ret_exception`` give the retired
 micro-op's fields.
@@ -425,9 +454,9 @@ A flush that is not ignored also has these effects:
   dispatch-time matches are cleared on every ``flush_valid``, ignored or not.
 - A squashed micro-op granted in cycle *t* or earlier never appears on an issue
   port after cycle *t*.
-- A broadcast of a squashed producer that would appear after cycle *t* is
-  cleared. Its slot stays reserved, so select is the same with or without the
-  flush. The sender may therefore reuse a freed tag from cycle *t* + 1.
+- A squashed producer is never broadcast after cycle *t*, whether its slot
+  is still to come or its result waits in *Q[p]*. The sender may therefore
+  reuse a freed tag from cycle *t* + 1.
 - A completion of a squashed entry in cycle *t* is ignored.
 
 The sender delivers no completion and no late tag for a squashed micro-op after
@@ -463,13 +492,22 @@ Requests that meet
        again only if it survives the flush in the sender's own state
    * - Configuration packet taken and flush
      - The packet is dropped
+   * - Bundle waiting and flush
+     - The bundle is cancelled and its kept matches cleared; the sender
+       presents only bundles that follow the flush
+   * - Retire in cycle *t* and flush in *t* + 1 or *t* + 2
+     - The retirement stands and is reported in *t* + 2
+   * - Two or three grants claiming one result slot
+     - The shortest latency is broadcast; the others join *Q[p]*
+   * - Result slot claimed and results waiting in *Q[p]*
+     - The claim is broadcast; the queue waits for a slot with no claim
    * - Completion and flush
      - A completion of a squashed entry is ignored; others apply
    * - Retire and flush
      - Retire stops after ``flush_entry``; none with ``flush_all``
    * - Grant and flush
-     - A squashed grant is killed in the issue pipeline and its broadcast
-       cleared; the slot stays reserved
+     - A squashed grant is killed in the issue pipeline and claims no
+       result slot
    * - Two completions of one entry
      - Both apply; exception is the OR
    * - Completion and grant of one entry

@@ -82,7 +82,7 @@ Units
      - One cyclic segmented prefix tree, instanced once per port
    * - ``iw_wakeup``
      - Four broadcast registers with their producers' entry numbers, the
-       delay line and result-slot reservation of each port, clearing on flush
+       delay line and displaced-result queue of each port, clearing on flush
    * - ``iw_issue``
      - Grant registers, destination-tag mux, payload read, issue pipeline with
        kill on flush
@@ -143,11 +143,18 @@ A single-cycle producer granted in cycle *T* broadcasts from its register in
 *T* + 1 to the dependent's payload at the port in *T* + 4 is four cycles,
 counting both ends, which is the specification's limit.
 
-A producer of fixed latency *L* (2 or 3) granted in *T* is broadcast on its
-port's result slot in *T* + *L* through the port's delay line. The port's
-reservation of the slots one and two cycles ahead keeps its tree from granting
-a producer whose slot is taken. Variable-latency micro-ops (loads) never
-broadcast, and their dependents are woken by the late tags. A late tag sets
+A producer of fixed latency *L* (2 or 3) granted in *T* claims its port's
+result slot in *T* + *L* and reaches it through the port's delay line. When a
+shorter producer claims the same slot, the shorter one is broadcast and the
+longer one waits in the port's displaced-result queue for the next slot that
+no grant claims. Requests never wait for a slot, so a younger stream of
+three-cycle producers cannot hold back an older ready micro-op, and a
+single-cycle dependent is always granted in the cycle after its producer when
+it is the oldest ready entry of its bank. An exhaustive search over every
+sequence of grant latencies on one port (``make queue-bound``) shows that the
+queue never holds more than two results, so each port has two queue registers
+and no overflow case. Variable-latency micro-ops (loads) never broadcast, and
+their dependents are woken by the late tags. A late tag sets
 ready bits at the end of its cycle and never enters the loop, because it
 arrives 625 ps into the cycle.
 

@@ -82,3 +82,16 @@ utilization gives is fixed with it: a die of 155.196 x 110.970 um (17,222 um2)
 and a core of 153.036 x 108.810 um inside a 1.08 um margin. Later RTL changes
 need a reason from a report, a review finding or a failing test. Coverage runs
 in CI from the freeze on.
+
+.. list-table:: Changes after the freeze
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - Result-slot reservation replaced by claims with a two-entry
+       displaced-result queue a port, and retire held while a micro-op's
+       result is queued (``iw_wakeup``, ``iw_issue``, ``iw_entry_array``,
+       ``iw_commit``)
+     - Review finding S4. The directed case of ``+test=latency`` issued a
+       single-cycle dependent 28 cycles after its producer on the frozen RTL.
+       The outline is unchanged.

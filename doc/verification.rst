@@ -25,7 +25,14 @@ Besides the model comparison the bench checks these properties on its own:
 - every micro-op that is not squashed issues once and retires once, in
   program order, with its own payload and record;
 - no micro-op issues before its sources were broadcast or woken by a late tag;
-- each broadcast comes exactly *L* cycles after its grant;
+- a single-cycle result is broadcast exactly one cycle after its grant, and
+  every other fixed-latency result exactly once, on its own port, no earlier
+  than *L* cycles after its grant;
+- no broadcast names a tag that is not held by an issued micro-op in flight,
+  no fixed-latency micro-op retires before its broadcast, and no retirement
+  frees a tag whose producer still owes its broadcast;
+- the sender's own rules hold: a bundle from before a flush is never presented
+  after it, and a disabled port's slot never carries a valid micro-op;
 - nothing retires between an exception and the ``flush_all`` that follows it;
 - the four valid outputs are low while ``rst_n`` is low, and a bundle is taken
   in the first cycle out of reset;
@@ -50,19 +57,27 @@ Besides the model comparison the bench checks these properties on its own:
      - Tag reuse in the cycle after a flush, for squashed grants of latency
        1, 2 and 3 made two, one and zero cycles before it
    * - ``test=latency``
-     - Latencies 1, 2, 3 and variable on one port, their dependents, and
-       result-slot reservations
+     - Latencies 1, 2, 3 and variable on one port and their dependents. A
+       single-cycle dependent beside a stream of younger three-cycle grants
+       must issue one cycle after its producer (S4). Claims of latency 3, 2
+       and 1 on one slot fill the displaced-result queue. A flush squashes
+       the head of a full queue or the result behind it, and the survivor is
+       broadcast exactly once. A done micro-op at the head waits for its late
+       broadcast before it retires
    * - ``test=race``
-     - Dispatch in the cycle of a broadcast and of a late tag, and a bundle
-       held three or more cycles with a wakeup during the stall
+     - Dispatch in the cycle of a broadcast and of a late tag, a bundle held
+       three or more cycles with a wakeup during the stall, and a waiting
+       bundle cancelled by a flush whose successor reuses a matched tag (S1)
    * - ``test=config``
-     - Disable a port, dispatch into its slot, enable it again, for every
-       port and for all four; depth limits 0, 3, 5 and 200
+     - Disable a port, dispatch bubbles in its slot, enable it again, for
+       every port and for all four; a depth-limit packet while a port is
+       disabled (S2); depth limits 0, 3, 5 and 200
    * - ``test=reset``
      - ``rst_n`` dropped between clock edges in mid-traffic, and an access in
        the first cycle after release
    * - ``test=flush_all``
-     - ``flush_all`` at head offsets 0 to 3 and at the wrap
+     - ``flush_all`` at head offsets 0 to 3 and at the wrap, and one and two
+       cycles after four entries retire, whose reports must still arrive (S3)
    * - ``test=random``, seeds 1 and 2
      - Random traffic with bubbles, full window, pointer wrap, depth changes,
        flushes of both kinds, flushes outside the window and exceptions
@@ -121,6 +136,18 @@ of the final netlist in mode ``shift`` and checks each chain's length and
 inversion. ``make scan-sim-fault`` runs it on a netlist with two scan inputs
 swapped, which must fail.
 
+``make bench-rule-fault`` builds the bench with Verilator and runs
+``+test=config +break_rule=disabled_slot``, in which the sender puts a valid
+micro-op in a disabled port's slot once. The run must end in ``BENCH FAIL``
+with the sender's own message, which shows that the bench's check of that rule
+can fail.
+
+``make queue-bound`` explores every sequence of grant latencies on one port and
+compares the deepest displaced-result queue that it needs with the depth of
+the queue in ``rtl/iw_wakeup.sv``. The search reaches 90 states and a depth of
+two. ``make queue-bound-fault`` repeats it for a one-entry queue, which must
+fail.
+
 Known weaknesses
 ----------------
 
@@ -134,3 +161,10 @@ Known weaknesses
   such as completions for entries outside the window. The interface document
   says they are ignored, and the model checks that.
 - ``ENTRIES`` is a constant of the bench and must be edited with the design's.
+- Under the sender rule for disabled ports, no legal traffic puts a micro-op
+  in a disabled bank, so "a disabled port grants nothing" is exercised only by
+  the rule-breaking run of ``make bench-rule-fault``, which must fail.
+- The case-S1 test reaches its tag reuse through a test-only option of the
+  bench's renamer, since ordinary renaming never gives the first bundle after
+  a flush a tag that it both produces and reads.
+- No run sends an ignored flush while a bundle waits.

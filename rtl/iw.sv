@@ -88,12 +88,12 @@ module iw #(
 
   logic [3:0] wake_valid;
   logic [3:0][7:0] wake_tag;
-  logic [3:0] reserve1;
-  logic [3:0] reserve2;
   logic [3:0][7:0] grant_tag;
+  logic [3:0] grant_claim;
   logic [3:0] grant_wake;
-  logic [3:0] grant_reserve2;
-  logic [3:0] grant_reserve3;
+  logic [3:0][1:0] queued_valid;
+  logic [3:0][1:0][6:0] queued_entry;
+  logic [3:0] issue1_valid;
   logic [3:0] issue1_alive;
   logic [3:0][6:0] issue1_entry;
   logic [3:0][7:0] issue1_dst;
@@ -223,8 +223,6 @@ module iw #(
     .late_valid(late_valid),
     .late_tag(late_tag),
     .port_enable(port_enable),
-    .reserve1(reserve1),
-    .reserve2(reserve2),
     .request(request),
     .grant(grant),
     .complete_mask(complete_mask),
@@ -275,9 +273,9 @@ module iw #(
     .payload_address(payload_address),
     .payload_data(payload_read_data),
     .grant_tag(grant_tag),
+    .grant_claim(grant_claim),
     .grant_wake(grant_wake),
-    .grant_reserve2(grant_reserve2),
-    .grant_reserve3(grant_reserve3),
+    .issue1_valid(issue1_valid),
     .issue1_alive(issue1_alive),
     .issue1_entry(issue1_entry),
     .issue1_dst(issue1_dst),
@@ -297,9 +295,9 @@ module iw #(
     .clk(clk),
     .reset_n(reset_n),
     .grant_tag(grant_tag),
+    .grant_claim(grant_claim),
     .grant_wake(grant_wake),
-    .grant_reserve2(grant_reserve2),
-    .grant_reserve3(grant_reserve3),
+    .issue1_valid(issue1_valid),
     .issue1_alive(issue1_alive),
     .issue1_entry(issue1_entry),
     .issue1_dst(issue1_dst),
@@ -311,8 +309,8 @@ module iw #(
     .flush_kill(flush_kill),
     .wake_valid(wake_valid),
     .wake_tag(wake_tag),
-    .reserve1(reserve1),
-    .reserve2(reserve2)
+    .queued_valid(queued_valid),
+    .queued_entry(queued_entry)
   );
 
   // completion and retire
@@ -332,6 +330,8 @@ module iw #(
     .entry_exception(entry_exception),
     .entry_dst(entry_dst),
     .entry_has_dst(entry_has_dst),
+    .queued_valid(queued_valid),
+    .queued_entry(queued_entry),
     .flush_kill(flush_kill),
     .flush_all(flush_all),
     .retire_allow(retire_allow),

@@ -19,6 +19,10 @@ module iw_commit #(
   input  logic [ENTRIES-1:0][7:0] entry_dst,
   input  logic [ENTRIES-1:0] entry_has_dst,
 
+  // micro-ops whose displaced result is not yet broadcast
+  input  logic [3:0][1:0] queued_valid,
+  input  logic [3:0][1:0][6:0] queued_entry,
+
   // flush
   input  logic flush_kill,
   input  logic flush_all,
@@ -60,6 +64,8 @@ module iw_commit #(
   logic [3:0] candidate_exception;
   logic [3:0][7:0] candidate_dst;
   logic [3:0] candidate_has_dst;
+  logic [3:0] candidate_held;
+  logic [3:0] candidate_ready;
   logic [3:0] passes;
   logic [3:0] segment;
   logic [3:0] older_passed;
@@ -111,12 +117,16 @@ module iw_commit #(
     for (genvar i = 0; i < 8; i++) begin : g_dst
       assign candidate_dst[b][i] = |(candidate[b] & bank_dst_bit[b][i]);
     end
+
+    // a queued result lies in its own port's bank, so only the row is compared
+    assign candidate_held[b] = (queued_valid[b][0] & candidate[b][queued_entry[b][0][6:2]]) | (queued_valid[b][1] & candidate[b][queued_entry[b][1][6:2]]);
+    assign candidate_ready[b] = candidate_valid[b] & candidate_done[b] & ~candidate_held[b];
   end
 
   // conjunction from the head: every older candidate retires and has no exception
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      passes[b] = candidate_valid[b] & candidate_done[b] & ~candidate_exception[b];
+      passes[b] = candidate_ready[b] & ~candidate_exception[b];
       segment[b] = (offset == 2'(b));
     end
   end
@@ -133,7 +143,7 @@ module iw_commit #(
   // retire without a flush, in lane order, and its count as a one-hot select
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      retire_open[b] = candidate_valid[b] & candidate_done[b] & older_passed[b] & ~retire_stopped;
+      retire_open[b] = candidate_ready[b] & older_passed[b] & ~retire_stopped;
     end
     for (int i = 0; i < 4; i++) begin
       retire_lane[i] = retire_open[2'(i) + offset];

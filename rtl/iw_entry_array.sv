@@ -26,8 +26,6 @@ module iw_entry_array #(
 
   // select
   input  logic [3:0] port_enable,
-  input  logic [3:0] reserve1,
-  input  logic [3:0] reserve2,
   output logic [3:0][ENTRIES/4-1:0] request,
   input  logic [3:0][ENTRIES/4-1:0] grant,
 
@@ -60,7 +58,6 @@ module iw_entry_array #(
   logic [ENTRIES-1:0] wake1;
   logic [ENTRIES-1:0] late0;
   logic [ENTRIES-1:0] late1;
-  logic [ENTRIES-1:0] slot_taken;
   logic [ENTRIES-1:0] waiting;
   logic [ENTRIES-1:0] requesting;
   logic [ENTRIES-1:0] granted;
@@ -130,11 +127,10 @@ module iw_entry_array #(
     end
   end
 
-  // request: result slot free, port enabled, both sources ready now
+  // request: port enabled, both sources ready now
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      slot_taken[e] = entry_has_dst[e] & (((entry_latency[e] == 2'd1) & reserve1[e%4]) | ((entry_latency[e] == 2'd2) & reserve2[e%4]));
-      waiting[e] = entry_valid[e] & ~entry_bubble[e] & ~issued[e] & ~slot_taken[e] & port_enable[e%4];
+      waiting[e] = entry_valid[e] & ~entry_bubble[e] & ~issued[e] & port_enable[e%4];
       requesting[e] = waiting[e] & (ready0[e] | wake0[e]) & (ready1[e] | wake1[e]);
     end
   end

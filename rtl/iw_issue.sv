@@ -26,11 +26,11 @@ module iw_issue #(
 
   // grant summary for the broadcast
   output logic [3:0][7:0] grant_tag,
+  output logic [3:0] grant_claim,
   output logic [3:0] grant_wake,
-  output logic [3:0] grant_reserve2,
-  output logic [3:0] grant_reserve3,
 
   // first issue stage for the delayed broadcast
+  output logic [3:0] issue1_valid,
   output logic [3:0] issue1_alive,
   output logic [3:0][6:0] issue1_entry,
   output logic [3:0][7:0] issue1_dst,
@@ -56,8 +56,6 @@ module iw_issue #(
   logic [3:0][ROWS-1:0][1:0] bank_latency;
   logic [3:0][7:0][ROWS-1:0] bank_dst_bit;
   logic [3:0][ROWS-1:0] bank_wake1;
-  logic [3:0][ROWS-1:0] bank_wake2;
-  logic [3:0][ROWS-1:0] bank_wake3;
   logic [3:0][ROWS-1:0] bank_squash;
   logic [4:0][ROWS-1:0] row_bit;
 
@@ -71,9 +69,7 @@ module iw_issue #(
   for (genvar p = 0; p < 4; p++) begin : g_port
     logic granted;
     logic grant_squashed;
-    logic grant_latency1;
     logic [4:0] grant_row;
-    logic issue1_valid;
     logic [4:0] issue1_row;
     logic issue1_squashed;
     logic issue2_valid;
@@ -91,8 +87,6 @@ module iw_issue #(
       assign bank_has_dst[p][r] = entry_has_dst[4*r+p];
       assign bank_latency[p][r] = entry_latency[4*r+p];
       assign bank_wake1[p][r] = entry_has_dst[4*r+p] & (entry_latency[4*r+p] == 2'd1);
-      assign bank_wake2[p][r] = entry_has_dst[4*r+p] & (entry_latency[4*r+p] == 2'd2);
-      assign bank_wake3[p][r] = entry_has_dst[4*r+p] & (entry_latency[4*r+p] == 2'd3);
       assign bank_squash[p][r] = squash_mask[4*r+p];
       for (genvar b = 0; b < 8; b++) begin : g_bit
         assign bank_dst_bit[p][b][r] = entry_dst[4*r+p][b];
@@ -109,20 +103,18 @@ module iw_issue #(
     end
 
     assign granted = |grant[p];
-    assign grant_latency1 = |(grant[p] & bank_wake1[p]);
-    assign grant_reserve2[p] = |(grant[p] & bank_wake2[p]);
-    assign grant_reserve3[p] = |(grant[p] & bank_wake3[p]);
+    assign grant_claim[p] = |(grant[p] & bank_wake1[p]);
 
     // the flush joins last: the grant is one-hot, so its squash bit can be taken apart from the rest
     assign grant_squashed = |(grant[p] & bank_squash[p]);
-    assign grant_wake[p] = grant_latency1 & ~grant_squashed;
+    assign grant_wake[p] = grant_claim[p] & ~grant_squashed;
 
     // stage 1: grant register, payload read address
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        issue1_valid <= 1'b0;
+        issue1_valid[p] <= 1'b0;
       end else begin
-        issue1_valid <= granted & ~grant_squashed;
+        issue1_valid[p] <= granted & ~grant_squashed;
       end
     end
 
@@ -146,8 +138,8 @@ module iw_issue #(
       .squashed(issue1_squashed)
     );
 
-    assign issue1_alive[p] = issue1_valid & ~issue1_squashed;
-    assign payload_read[p] = issue1_valid;
+    assign issue1_alive[p] = issue1_valid[p] & ~issue1_squashed;
+    assign payload_read[p] = issue1_valid[p];
     assign payload_address[p] = issue1_row;
 
     // stage 2: tags beside the macro read
@@ -160,7 +152,7 @@ module iw_issue #(
     end
 
     always_ff @(posedge clk) begin
-      if (issue1_valid) begin
+      if (issue1_valid[p]) begin
         issue2_row <= issue1_row;
         issue2_src0 <= bank_src0[p][issue1_row];
         issue2_src1 <= bank_src1[p][issue1_row];

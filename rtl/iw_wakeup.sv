@@ -4,11 +4,11 @@ module iw_wakeup (
 
   // grant of this cycle
   input  logic [3:0][7:0] grant_tag,
+  input  logic [3:0] grant_claim,
   input  logic [3:0] grant_wake,
-  input  logic [3:0] grant_reserve2,
-  input  logic [3:0] grant_reserve3,
 
   // grant of the last cycle
+  input  logic [3:0] issue1_valid,
   input  logic [3:0] issue1_alive,
   input  logic [3:0][6:0] issue1_entry,
   input  logic [3:0][7:0] issue1_dst,
@@ -21,23 +21,46 @@ module iw_wakeup (
   input  logic flush_all,
   input  logic flush_kill,
 
-  // broadcast registers and result-slot reservation
+  // broadcast registers, and the displaced results that hold back retire
   output logic [3:0] wake_valid,
   output logic [3:0][7:0] wake_tag,
-  output logic [3:0] reserve1,
-  output logic [3:0] reserve2
+  output logic [3:0][1:0] queued_valid,
+  output logic [3:0][1:0][6:0] queued_entry
 );
 
   for (genvar p = 0; p < 4; p++) begin : g_port
-    logic due_next;
+    logic claim2;
+    logic claim3;
+    logic alive2;
+    logic alive3;
     logic due_later;
     logic pending_valid;
     logic [7:0] pending_tag;
     logic [6:0] pending_entry;
     logic pending_squashed;
+    logic [1:0] queue_valid;
+    logic [1:0][7:0] queue_tag;
+    logic [1:0][6:0] queue_entry;
+    logic [1:0] queue_squashed;
+    logic [1:0] queue_alive;
+    logic queue_pop;
+    logic [3:0] item_valid;
+    logic [3:0] item_alive;
+    logic [3:0][7:0] item_tag;
+    logic [3:0][6:0] item_entry;
+    logic [1:0] queue_valid_next;
+    logic [1:0] queue_taken;
+    logic [1:0][7:0] queue_tag_next;
+    logic [1:0][6:0] queue_entry_next;
+    logic early_alive;
+    logic [7:0] early_tag;
 
-    // a two-cycle producer broadcasts next cycle, a three-cycle one waits a cycle in the pending register
-    assign due_next = issue1_alive[p] & issue1_has_dst[p] & (issue1_latency[p] == 2'd2);
+    // The flush of this cycle arrives late, so it never steers a tag: the slot and the queue order are
+    // decided as if it were absent, and it only clears the valid bits of what it squashes.
+    assign claim2 = issue1_valid[p] & issue1_has_dst[p] & (issue1_latency[p] == 2'd2);
+    assign claim3 = pending_valid;
+    assign alive2 = issue1_alive[p] & issue1_has_dst[p] & (issue1_latency[p] == 2'd2);
+    assign alive3 = pending_valid & ~pending_squashed;
     assign due_later = issue1_alive[p] & issue1_has_dst[p] & (issue1_latency[p] == 2'd3);
 
     iw_squash_check u_pending_check (
@@ -49,28 +72,98 @@ module iw_wakeup (
       .squashed(pending_squashed)
     );
 
-    // the reservation keeps a single-cycle grant off a slot that a delayed broadcast holds,
-    // so the tag needs only a two-way mux behind the grant's tag mux
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        wake_valid[p] <= 1'b0;
-        pending_valid <= 1'b0;
-        reserve1[p] <= 1'b0;
-        reserve2[p] <= 1'b0;
+    // displaced results
+    for (genvar q = 0; q < 2; q++) begin : g_queue
+      iw_squash_check u_queue_check (
+        .entry(queue_entry[q]),
+        .head(head),
+        .flush_entry(flush_entry),
+        .flush_all(flush_all),
+        .flush_kill(flush_kill),
+        .squashed(queue_squashed[q])
+      );
+
+      assign queue_alive[q] = queue_valid[q] & ~queue_squashed[q];
+    end
+
+    assign queued_valid[p] = queue_valid;
+    assign queued_entry[p] = queue_entry;
+
+    // a slot that no grant claims carries the oldest displaced result
+    assign queue_pop = ~grant_claim[p] & ~claim2 & ~claim3;
+
+    // queue order: survivors, then a displaced three-cycle result, then a displaced two-cycle one
+    assign item_valid[0] = queue_valid[0] & ~queue_pop;
+    assign item_valid[1] = queue_valid[1] & ~(queue_pop & ~queue_valid[0]);
+    assign item_valid[2] = claim3 & (grant_claim[p] | claim2);
+    assign item_valid[3] = claim2 & grant_claim[p];
+    assign item_alive[0] = queue_alive[0];
+    assign item_alive[1] = queue_alive[1];
+    assign item_alive[2] = alive3;
+    assign item_alive[3] = alive2;
+    assign item_tag[0] = queue_tag[0];
+    assign item_tag[1] = queue_tag[1];
+    assign item_tag[2] = pending_tag;
+    assign item_tag[3] = issue1_dst[p];
+    assign item_entry[0] = queue_entry[0];
+    assign item_entry[1] = queue_entry[1];
+    assign item_entry[2] = pending_entry;
+    assign item_entry[3] = issue1_entry[p];
+
+    // at most two items are ever valid, because one grant a cycle gives at most two displaced results in flight
+    always_comb begin
+      queue_taken = 2'b00;
+      queue_valid_next = 2'b00;
+      queue_tag_next = queue_tag;
+      queue_entry_next = queue_entry;
+      for (int i = 0; i < 4; i++) begin
+        if (item_valid[i] && !queue_taken[0]) begin
+          queue_taken[0] = 1'b1;
+          queue_valid_next[0] = item_alive[i];
+          queue_tag_next[0] = item_tag[i];
+          queue_entry_next[0] = item_entry[i];
+        end else if (item_valid[i] && !queue_taken[1]) begin
+          queue_taken[1] = 1'b1;
+          queue_valid_next[1] = item_alive[i];
+          queue_tag_next[1] = item_tag[i];
+          queue_entry_next[1] = item_entry[i];
+        end
+      end
+    end
+
+    // the single-cycle grant arrives last, so it selects between its own tag and one ready early
+    always_comb begin
+      if (claim2) begin
+        early_alive = alive2;
+        early_tag = issue1_dst[p];
+      end else if (claim3) begin
+        early_alive = alive3;
+        early_tag = pending_tag;
+      end else if (queue_valid[0]) begin
+        early_alive = queue_alive[0];
+        early_tag = queue_tag[0];
       end else begin
-        wake_valid[p] <= grant_wake[p] | due_next | (pending_valid & ~pending_squashed);
-        pending_valid <= due_later;
-        reserve1[p] <= reserve2[p] | grant_reserve2[p];
-        reserve2[p] <= grant_reserve3[p];
+        early_alive = queue_alive[1];
+        early_tag = queue_tag[1];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (reserve1[p]) begin
-        wake_tag[p] <= pending_valid ? pending_tag : issue1_dst[p];
+      if (!reset_n) begin
+        wake_valid[p] <= 1'b0;
+        pending_valid <= 1'b0;
+        queue_valid <= 2'b00;
       end else begin
-        wake_tag[p] <= grant_tag[p];
+        wake_valid[p] <= grant_claim[p] ? grant_wake[p] : early_alive;
+        pending_valid <= due_later;
+        queue_valid <= queue_valid_next;
       end
+    end
+
+    always_ff @(posedge clk) begin
+      wake_tag[p] <= grant_claim[p] ? grant_tag[p] : early_tag;
+      queue_tag <= queue_tag_next;
+      queue_entry <= queue_entry_next;
     end
 
     always_ff @(posedge clk) begin

@@ -70,8 +70,6 @@ module iw_model #(
   logic [7:0] config_depth;
   logic [3:0] config_disable;
   logic retire_stopped;
-  logic [3:0] reserve1;
-  logic [3:0] reserve2;
   logic ready_reg;
 
   // entry fields
@@ -102,10 +100,21 @@ module iw_model #(
   logic issue_has_dst [3][4];
   logic [45:0] issue_payload [3][4];
 
-  // broadcast schedule, stage 0 drives the ports
-  logic wake_valid [3][4];
-  logic [7:0] wake_tag [3][4];
-  logic [6:0] wake_entry [3][4];
+  // broadcast of the current slot
+  logic wake_valid [4];
+  logic [7:0] wake_tag [4];
+
+  // claims on coming slots: latency 2 from the last cycle, latency 3 from the last two
+  logic claim2_valid [4];
+  int claim2_entry [4];
+  logic claim3_near_valid [4];
+  int claim3_near_entry [4];
+  logic claim3_far_valid [4];
+  int claim3_far_entry [4];
+
+  // displaced results, oldest first
+  int queue_count [4];
+  int queue_entry [4][2];
 
   // retire pipeline, stage 0 drives the ports
   logic retire_valid [2][4];
@@ -117,30 +126,41 @@ module iw_model #(
   // select and retire of the coming cycle, computed from state alone
   logic [3:0] select_valid;
   int select_entry [4];
-  logic [3:0] select_blocked;
   int retire_span;
 
   // coverage seen by the bench
-  int count_reserve_blocks;
+  int count_displaced;
+  int count_queue_two;
+  int count_queue_squashed;
+  int count_silent_claims;
+  int count_retire_holds;
+  int count_retire_hold_flushes;
   int count_kept_matches;
   int count_dispatch_matches;
   int count_model_errors;
-  logic blocked_by_slot1 [ENTRIES];
-  logic blocked_by_slot2 [ENTRIES];
+  logic [1:0] displaced_seen [ENTRIES];  // bit 1 for latency 3, bit 0 for latency 2
   logic [2:0] squash_seen [ENTRIES];
-  logic passed_slot1 [ENTRIES];
-  logic passed_slot2 [ENTRIES];
-  logic passed_other [ENTRIES];
 
   function automatic int age_of(int entry);
     return (entry - head + ENTRIES) % ENTRIES;
+  endfunction
+
+  function automatic logic queued(int entry);
+    logic hit;
+    hit = 1'b0;
+    for (int q = 0; q < queue_count[entry % 4]; q++) begin
+      if (queue_entry[entry % 4][q] == entry) begin
+        hit = 1'b1;
+      end
+    end
+    return hit;
   endfunction
 
   function automatic logic woken(logic [7:0] tag);
     logic hit;
     hit = 1'b0;
     for (int p = 0; p < 4; p++) begin
-      if (wake_valid[0][p] && wake_tag[0][p] == tag) begin
+      if (wake_valid[p] && wake_tag[p] == tag) begin
         hit = 1'b1;
       end
     end
@@ -162,9 +182,7 @@ module iw_model #(
     int entry;
     int port;
     logic sources;
-    logic slot_free;
     select_valid = 4'b0000;
-    select_blocked = 4'b0000;
     for (int p = 0; p < 4; p++) begin
       select_entry[p] = 0;
     end
@@ -174,23 +192,9 @@ module iw_model #(
         port = entry % 4;
         if (!bubble[entry] && !issued[entry] && enable[port]) begin
           sources = (ready0[entry] || woken(src0[entry])) && (ready1[entry] || woken(src1[entry]));
-          slot_free = !(has_dst[entry] && ((latency[entry] == 2'd1 && reserve1[port]) || (latency[entry] == 2'd2 && reserve2[port])));
-          if (sources && !slot_free) begin
-            if (latency[entry] == 2'd1) blocked_by_slot1[entry] = 1'b1;
-            if (latency[entry] == 2'd2) blocked_by_slot2[entry] = 1'b1;
-          end
           if (sources && !select_valid[port]) begin
-            if (slot_free) begin
-              select_valid[port] = 1'b1;
-              select_entry[port] = entry;
-              if (!has_dst[entry] && latency[entry] == 2'd1 && reserve1[port]) passed_slot1[entry] = 1'b1;
-              if (!has_dst[entry] && latency[entry] == 2'd2 && reserve2[port]) passed_slot2[entry] = 1'b1;
-              if (has_dst[entry] && (latency[entry] == 2'd3 || latency[entry] == 2'd0) && (reserve1[port] || reserve2[port])) begin
-                passed_other[entry] = 1'b1;
-              end
-            end else begin
-              select_blocked[port] = 1'b1;
-            end
+            select_valid[port] = 1'b1;
+            select_entry[port] = entry;
           end
         end
       end
@@ -199,7 +203,7 @@ module iw_model #(
     retire_span = 0;
     if (!retire_stopped) begin
       for (int i = 0; i < 4; i++) begin
-        if (retire_span == i && i < occupancy && done[(head + i) % ENTRIES]) begin
+        if (retire_span == i && i < occupancy && done[(head + i) % ENTRIES] && !queued((head + i) % ENTRIES)) begin
           retire_span = i + 1;
           if (exception[(head + i) % ENTRIES]) begin
             break;
@@ -219,8 +223,6 @@ module iw_model #(
     config_depth = 8'd0;
     config_disable = 4'b0000;
     retire_stopped = 1'b0;
-    reserve1 = 4'b0000;
-    reserve2 = 4'b0000;
     ready_reg = 1'b1;
     kept0 = 4'b0000;
     kept1 = 4'b0000;
@@ -233,8 +235,14 @@ module iw_model #(
     for (int s = 0; s < 3; s++) begin
       for (int p = 0; p < 4; p++) begin
         issue_valid[s][p] = 1'b0;
-        wake_valid[s][p] = 1'b0;
       end
+    end
+    for (int p = 0; p < 4; p++) begin
+      wake_valid[p] = 1'b0;
+      claim2_valid[p] = 1'b0;
+      claim3_near_valid[p] = 1'b0;
+      claim3_far_valid[p] = 1'b0;
+      queue_count[p] = 0;
     end
     for (int s = 0; s < 2; s++) begin
       for (int i = 0; i < 4; i++) begin
@@ -242,6 +250,21 @@ module iw_model #(
       end
     end
   endtask
+
+  function automatic void displace(int port, int entry, logic [1:0] class_latency);
+    if (queue_count[port] >= 2) begin
+      $display("model: displaced result of entry %0d would be the third in the queue of port %0d", entry, port);
+      count_model_errors++;
+      return;
+    end
+    queue_entry[port][queue_count[port]] = entry;
+    queue_count[port]++;
+    count_displaced++;
+    displaced_seen[entry][class_latency == 2'd3] = 1'b1;
+    if (queue_count[port] == 2) begin
+      count_queue_two++;
+    end
+  endfunction
 
   task automatic step();
     logic flush_hit;
@@ -257,17 +280,24 @@ module iw_model #(
     logic [3:0] match0;
     logic [3:0] match1;
     logic [45:0] word;
-    logic [3:0] next_reserve1;
-    logic [3:0] next_reserve2;
-    logic next_wake_valid [3][4];
-    logic [7:0] next_wake_tag [3][4];
-    logic [6:0] next_wake_entry [3][4];
+    logic next_wake_valid [4];
+    logic [7:0] next_wake_tag [4];
     logic grant_valid [4];
     int grant_entry [4];
     int next_head;
     int next_tail;
     int next_occupancy;
     logic apply_config;
+
+    // a queued result holds its producer in the window until the broadcast
+    for (int p = 0; p < 4; p++) begin
+      for (int q = 0; q < queue_count[p]; q++) begin
+        if (age_of(queue_entry[p][q]) >= occupancy || bubble[queue_entry[p][q]]) begin
+          $display("model: queued result of entry %0d on port %0d, which holds no micro-op in the window", queue_entry[p][q], p);
+          count_model_errors++;
+        end
+      end
+    end
 
     // flush decode
     flush_point = int'(flush_entry);
@@ -302,8 +332,14 @@ module iw_model #(
     for (int i = 0; i < 4; i++) begin
       entry = (head + i) % ENTRIES;
       if (!stop) begin
-        if (i >= occupancy || !done[entry]) begin
+        if (i >= occupancy || !done[entry] || queued(entry)) begin
           stop = 1'b1;
+          if (i < occupancy && done[entry]) begin
+            count_retire_holds++;
+            if (flush_hit) begin
+              count_retire_hold_flushes++;
+            end
+          end
         end else begin
           retire_valid[1][retired] = !bubble[entry];
           retire_record[1][retired] = record[entry];
@@ -348,49 +384,74 @@ module iw_model #(
       end
     end
 
-    // grants and the result slots they reserve
-    for (int s = 0; s < 3; s++) begin
-      for (int p = 0; p < 4; p++) begin
-        next_wake_valid[s][p] = 1'b0;
-        next_wake_tag[s][p] = 8'd0;
-        next_wake_entry[s][p] = 7'd0;
-      end
-    end
-    for (int p = 0; p < 4; p++) begin
-      next_wake_valid[0][p] = wake_valid[1][p];
-      next_wake_tag[0][p] = wake_tag[1][p];
-      next_wake_entry[0][p] = wake_entry[1][p];
-      next_wake_valid[1][p] = wake_valid[2][p];
-      next_wake_tag[1][p] = wake_tag[2][p];
-      next_wake_entry[1][p] = wake_entry[2][p];
-    end
-    next_reserve1 = reserve2;
-    next_reserve2 = 4'b0000;
+    // grants
     for (int p = 0; p < 4; p++) begin
       grant_valid[p] = select_valid[p];
       grant_entry[p] = select_entry[p];
-      if (select_blocked[p]) begin
-        count_reserve_blocks++;
-      end
       if (grant_valid[p]) begin
-        entry = grant_entry[p];
-        issued[entry] = 1'b1;
-        if (has_dst[entry] && latency[entry] != 2'd0) begin
-          if (next_wake_valid[latency[entry] - 1][p]) begin
-            $error("model: two broadcasts meet on port %0d", p);
-            count_model_errors++;
-          end
-          next_wake_valid[latency[entry] - 1][p] = 1'b1;
-          next_wake_tag[latency[entry] - 1][p] = dst[entry];
-          next_wake_entry[latency[entry] - 1][p] = 7'(entry);
-          if (latency[entry] == 2'd2) begin
-            next_reserve1[p] = 1'b1;
-          end
-          if (latency[entry] == 2'd3) begin
-            next_reserve2[p] = 1'b1;
-          end
+        issued[grant_entry[p]] = 1'b1;
+      end
+    end
+
+    // the coming slot of each port, decided as if this cycle's flush were absent
+    for (int p = 0; p < 4; p++) begin
+      logic claim1;
+      logic winner_valid;
+      int winner;
+      int keep;
+      entry = grant_entry[p];
+      claim1 = grant_valid[p] && has_dst[entry] && latency[entry] == 2'd1;
+      winner_valid = 1'b1;
+      winner = 0;
+      if (claim1) begin
+        winner = entry;
+        if (claim3_near_valid[p]) begin
+          displace(p, claim3_near_entry[p], 2'd3);
+        end
+        if (claim2_valid[p]) begin
+          displace(p, claim2_entry[p], 2'd2);
+        end
+      end else if (claim2_valid[p]) begin
+        winner = claim2_entry[p];
+        if (claim3_near_valid[p]) begin
+          displace(p, claim3_near_entry[p], 2'd3);
+        end
+      end else if (claim3_near_valid[p]) begin
+        winner = claim3_near_entry[p];
+      end else if (queue_count[p] > 0) begin
+        winner = queue_entry[p][0];
+        queue_entry[p][0] = queue_entry[p][1];
+        queue_count[p]--;
+      end else begin
+        winner_valid = 1'b0;
+      end
+
+      // a winner squashed by this cycle's flush keeps the slot, which then stays empty
+      next_wake_valid[p] = winner_valid && !squash[winner];
+      next_wake_tag[p] = dst[winner];
+      if (winner_valid && squash[winner]) begin
+        count_silent_claims++;
+      end
+
+      // squashed results leave the queue after the decision
+      keep = 0;
+      for (int q = 0; q < queue_count[p]; q++) begin
+        if (squash[queue_entry[p][q]]) begin
+          count_queue_squashed++;
+        end else begin
+          queue_entry[p][keep] = queue_entry[p][q];
+          keep++;
         end
       end
+      queue_count[p] = keep;
+
+      // claims on later slots, where a grant squashed now takes no part
+      claim3_near_valid[p] = claim3_far_valid[p] && !squash[claim3_far_entry[p]];
+      claim3_near_entry[p] = claim3_far_entry[p];
+      claim3_far_valid[p] = grant_valid[p] && has_dst[entry] && latency[entry] == 2'd3 && !squash[entry];
+      claim3_far_entry[p] = entry;
+      claim2_valid[p] = grant_valid[p] && has_dst[entry] && latency[entry] == 2'd2 && !squash[entry];
+      claim2_entry[p] = entry;
     end
 
     // dispatch
@@ -503,16 +564,11 @@ module iw_model #(
       issue_payload[2][p] = payload[entry];
     end
 
-    // broadcasts of squashed producers are cleared, their slots stay reserved
-    for (int s = 0; s < 3; s++) begin
-      for (int p = 0; p < 4; p++) begin
-        wake_valid[s][p] = next_wake_valid[s][p] && !squash[next_wake_entry[s][p]];
-        wake_tag[s][p] = next_wake_tag[s][p];
-        wake_entry[s][p] = next_wake_entry[s][p];
-      end
+    // broadcasts of the coming slot
+    for (int p = 0; p < 4; p++) begin
+      wake_valid[p] = next_wake_valid[p];
+      wake_tag[p] = next_wake_tag[p];
     end
-    reserve1 = next_reserve1;
-    reserve2 = next_reserve2;
 
     head = next_head;
     tail = next_tail;
@@ -521,17 +577,18 @@ module iw_model #(
   endtask
 
   initial begin
-    count_reserve_blocks = 0;
+    count_displaced = 0;
+    count_queue_two = 0;
+    count_queue_squashed = 0;
+    count_silent_claims = 0;
+    count_retire_holds = 0;
+    count_retire_hold_flushes = 0;
     count_kept_matches = 0;
     count_dispatch_matches = 0;
     count_model_errors = 0;
     for (int e = 0; e < ENTRIES; e++) begin
-      blocked_by_slot1[e] = 1'b0;
-      blocked_by_slot2[e] = 1'b0;
+      displaced_seen[e] = 2'b00;
       squash_seen[e] = 3'b000;
-      passed_slot1[e] = 1'b0;
-      passed_slot2[e] = 1'b0;
-      passed_other[e] = 1'b0;
     end
   end
 
@@ -555,8 +612,8 @@ module iw_model #(
       iss_dst_tag[8*p +: 8] = issue_dst[0][p];
       iss_has_dst[p] = issue_has_dst[0][p];
       iss_payload[46*p +: 46] = issue_payload[0][p];
-      iss_wake_valid[p] = active && wake_valid[0][p];
-      iss_wake_tag[8*p +: 8] = wake_tag[0][p];
+      iss_wake_valid[p] = active && wake_valid[p];
+      iss_wake_tag[8*p +: 8] = wake_tag[p];
     end
     for (int i = 0; i < 4; i++) begin
       ret_valid[i] = active && retire_valid[0][i];

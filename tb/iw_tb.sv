@@ -23,6 +23,7 @@ module iw_tb;
     logic [4:0] src0_reg;
     logic       src1_used;
     logic [4:0] src1_reg;
+    logic       src0_next;
     logic       mispredict;
     logic       exception;
     logic       hold;
@@ -191,6 +192,7 @@ module iw_tb;
 
   // run control
   string test_name;
+  string break_rule;
   int seed_value;
   int cycle;
   int cycle_limit;
@@ -234,6 +236,9 @@ module iw_tb;
   int          uop_issue_port [RING];
   int          uop_wake_cycle [RING];
   int          uop_wake_port [RING];
+  logic        uop_wake_owed [RING];
+  int          uop_report_cycle [RING];
+  logic        uop_recovery [RING];
   int          uop_late_cycle [RING];
   int          uop_complete_due [RING];
   int          uop_complete_cycle [RING];
@@ -251,8 +256,14 @@ module iw_tb;
   // renaming
   logic [7:0] map_tag [REGS];
   int map_producer [REGS];
+  logic [7:0] commit_tag [REGS];
+  int commit_producer [REGS];
   logic tag_ready [TAGS];
   int tag_owner [TAGS];
+  int owed_wakes;
+  int recovery_cycle;
+  int last_flush_cycle;
+  logic [3:0] port_disabled;
   logic [7:0] free_tags [TAGS];
   int free_head;
   int free_count;
@@ -274,6 +285,7 @@ module iw_tb;
   // presented bundle
   logic held_valid;
   logic held_config;
+  logic [11:0] held_word;
   int held_id [4];
   int held_first_cycle;
   logic [3:0]   bundle_valid;
@@ -333,6 +345,10 @@ module iw_tb;
   int hook_retire_uop;
   int hook_retire_fired;
   int hook_retire_point;
+  int hook_commit_uop;
+  int hook_commit_delay;
+  int hook_commit_cycle;
+  int flush_all_cycle;
   logic hook_resume;
   logic awaiting_flush_all;
   int flush_all_due;
@@ -377,6 +393,10 @@ module iw_tb;
   int count_long_hold;
   int count_flush_with_take;
   int count_flush_with_complete;
+  int count_late_wakes;
+  int count_disabled_bubbles;
+  int count_withdrawn;
+  int count_recovered_commits;
   int consumers_by_class [4];
   int pair_count;
   int pair_gap_max;
@@ -492,11 +512,17 @@ module iw_tb;
     for (int r = 0; r < REGS; r++) begin
       map_tag[r] = 8'(r);
       map_producer[r] = -1;
+      commit_tag[r] = 8'(r);
+      commit_producer[r] = -1;
     end
     for (int t = 0; t < TAGS; t++) begin
       tag_ready[t] = 1'b1;
       tag_owner[t] = -1;
     end
+    owed_wakes = 0;
+    recovery_cycle = NEVER;
+    last_flush_cycle = -1;
+    port_disabled = 4'b0000;
     free_head = 0;
     free_count = 0;
     for (int t = REGS; t < TAGS; t++) begin
@@ -516,6 +542,8 @@ module iw_tb;
     hook_grant_uop = -1;
     hook_fire_cycle = NEVER;
     hook_retire_uop = -1;
+    hook_commit_uop = -1;
+    flush_all_cycle = NEVER;
     for (int e = 0; e < ENTRIES; e++) begin
       entry_uop[e] = -1;
     end
@@ -581,6 +609,9 @@ module iw_tb;
     if (next_id > RING && !(state == STATE_RETIRED || state == STATE_SQUASHED || state == STATE_LOST || state == STATE_FREE)) begin
       fail($sformatf("bench: micro-op %0d still outstanding when its record is reused", uop_number[r]));
     end
+    if (next_id > RING && uop_wake_owed[r]) begin
+      fail($sformatf("bench: result of micro-op %0d still unbroadcast when its record is reused", uop_number[r]));
+    end
     uop_number[r] = id;
     uop_state[r] = STATE_HELD;
     uop_slot[r] = slot;
@@ -597,6 +628,9 @@ module iw_tb;
     uop_issue_port[r] = -1;
     uop_wake_cycle[r] = -1;
     uop_wake_port[r] = -1;
+    uop_wake_owed[r] = 1'b0;
+    uop_report_cycle[r] = -1;
+    uop_recovery[r] = 1'b0;
     uop_late_cycle[r] = -1;
     uop_complete_due[r] = NEVER;
     uop_complete_cycle[r] = -1;
@@ -687,6 +721,21 @@ module iw_tb;
     queue_count++;
   endfunction
 
+  function automatic void requeue_config();
+    if (queue_count >= QUEUE) begin
+      fail("bench: bundle queue overflow");
+      return;
+    end
+    queue_head = (queue_head + QUEUE - 1) % QUEUE;
+    for (int k = 0; k < 4; k++) begin
+      queue_slot[queue_head][k] = '0;
+    end
+    queue_config[queue_head] = 1'b1;
+    queue_word[queue_head] = held_word;
+    queue_junk_config[queue_head] = 1'b0;
+    queue_count++;
+  endfunction
+
   function automatic slot_spec_t op(int dst_reg, int src0_reg, int src1_reg, int latency_class);
     slot_spec_t spec;
     spec = '0;
@@ -720,12 +769,11 @@ module iw_tb;
     total = knob_latency[0] + knob_latency[1] + knob_latency[2] + knob_latency[3];
     pick = below(total);
     spec.latency = 2'd0;
-    for (int l = 3; l >= 0; l--) begin
+    for (int l = 3; l >= 0 && pick >= 0; l--) begin
       if (pick < knob_latency[l]) begin
         spec.latency = 2'(l);
-      end else begin
-        pick -= knob_latency[l];
       end
+      pick -= knob_latency[l];
     end
     if (!spec.has_dst) begin
       spec.latency = random_word()[1:0];
@@ -765,11 +813,18 @@ module iw_tb;
       disable_bits = chance(500) ? random_word()[3:0] : 4'b0000;
       if (disable_bits != 4'b0000) begin
         push_config(ENTRIES, disable_bits);
-        for (int n = between(1, 2); n > 0; n--) begin
+        for (int n = between(1, 2); n > 0 && disable_bits != 4'b1111; n--) begin
+          any = 1'b0;
           for (int k = 0; k < 4; k++) begin
-            slots[k] = chance(knob_slot_valid) ? random_slot() : empty_slot();
+            slots[k] = !disable_bits[k] && chance(knob_slot_valid) ? random_slot() : empty_slot();
+            any = any || slots[k].valid;
           end
-          slots[0] = random_slot();
+          for (int k = 0; k < 4 && !any; k++) begin
+            if (!disable_bits[k]) begin
+              slots[k] = random_slot();
+              any = 1'b1;
+            end
+          end
           void'(push_bundle(slots[0], slots[1], slots[2], slots[3]));
         end
         push_config(between(0, 255), 4'b0000);
@@ -814,6 +869,7 @@ module iw_tb;
       bundle_record[46*k +: 46] = {random_word()[13:0], random_word()};
       held_id[k] = -1;
     end
+    held_word = queue_word[index];
     if (held_config) begin
       bundle_valid = {random_word()[2:0], 1'b1};
       bundle_config = 1'b1;
@@ -840,6 +896,20 @@ module iw_tb;
         bundle_record[46*k +: 46] = uop_record[r];
       end
     end
+
+    // a source named by a younger slot of the bundle, so that a test can hand a tag freed by a flush to the
+    // very first bundle after it
+    for (int k = 0; k < 3; k++) begin
+      if (held_id[k] >= 0 && held_id[k + 1] >= 0 && queue_slot[index][k].src0_next) begin
+        r = at(held_id[k]);
+        uop_src_tag[r][0] = uop_dst_tag[at(held_id[k + 1])];
+        uop_src_ready[r][0] = 1'b0;
+        uop_src_producer[r][0] = held_id[k + 1];
+        bundle_src0_tag[8*k +: 8] = uop_src_tag[r][0];
+        bundle_src0_ready[k] = 1'b0;
+      end
+    end
+
     for (int k = 0; k < 4; k++) begin
       if (queue_slot[index][k].valid && queue_slot[index][k].has_dst) begin
         recent_reg[recent_count % 8] = int'(queue_slot[index][k].arch_dst);
@@ -856,6 +926,17 @@ module iw_tb;
       end else begin
         break;
       end
+    end
+  endfunction
+
+  // a broadcast of latency 2 or 3 comes on its own port, at grant + L or later when displaced
+  function automatic void judge_wake(int r, int grant, int port);
+    if (uop_wake_cycle[r] < grant + int'(uop_latency[r]) || uop_wake_port[r] != port) begin
+      fail($sformatf("micro-op %0d (tag %h, latency %0d, port %0d, granted %0d) broadcast in cycle %0d on port %0d",
+                     uop_number[r], uop_dst_tag[r], uop_latency[r], port, grant, uop_wake_cycle[r], uop_wake_port[r]));
+    end
+    if (uop_wake_cycle[r] > grant + int'(uop_latency[r])) begin
+      count_late_wakes++;
     end
   endfunction
 
@@ -914,11 +995,18 @@ module iw_tb;
           end
         end
 
-        // own broadcast
-        if (uop_has_dst[r] && uop_latency[r] != 2'd0) begin
-          if (uop_wake_cycle[r] != grant + int'(uop_latency[r]) || uop_wake_port[r] != p) begin
-            fail($sformatf("micro-op %0d (tag %h, latency %0d, port %0d, granted %0d) broadcast in cycle %0d on port %0d",
-                           id, uop_dst_tag[r], uop_latency[r], p, grant, uop_wake_cycle[r], uop_wake_port[r]));
+        // own broadcast, which a displaced result of latency 2 or 3 may still owe
+        if (uop_has_dst[r] && uop_latency[r] == 2'd1) begin
+          if (uop_wake_cycle[r] != grant + 1 || uop_wake_port[r] != p) begin
+            fail($sformatf("micro-op %0d (tag %h, latency 1, port %0d, granted %0d) broadcast in cycle %0d on port %0d",
+                           id, uop_dst_tag[r], p, grant, uop_wake_cycle[r], uop_wake_port[r]));
+          end
+        end else if (uop_has_dst[r] && uop_latency[r] != 2'd0) begin
+          if (uop_wake_cycle[r] < 0) begin
+            uop_wake_owed[r] = 1'b1;
+            owed_wakes++;
+          end else begin
+            judge_wake(r, grant, p);
           end
         end else if (uop_wake_cycle[r] >= 0) begin
           fail($sformatf("micro-op %0d without a fixed-latency result was broadcast", id));
@@ -988,8 +1076,9 @@ module iw_tb;
           fail($sformatf("iss_wake_tag[%0d] %h belongs to no micro-op in flight", p, tag));
           continue;
         end
-        if (uop_state[r] != STATE_WINDOW && uop_state[r] != STATE_ISSUED) begin
-          fail($sformatf("iss_wake_tag[%0d] %h: its producer %0d is not in the window", p, tag, owner));
+        // a displaced result can come after its producer has completed, but never after it retired
+        if (!is_live(owner) || (uop_state[r] == STATE_DONE && !uop_wake_owed[r])) begin
+          fail($sformatf("iss_wake_tag[%0d] %h: its producer %0d is squashed, retired or owes no broadcast", p, tag, owner));
           continue;
         end
         if (!uop_has_dst[r] || uop_latency[r] == 2'd0) begin
@@ -1003,6 +1092,11 @@ module iw_tb;
         end
         uop_wake_cycle[r] = cycle;
         uop_wake_port[r] = p;
+        if (uop_wake_owed[r]) begin
+          uop_wake_owed[r] = 1'b0;
+          owed_wakes--;
+          judge_wake(r, uop_issue_cycle[r] - 3, uop_issue_port[r]);
+        end
       end
     end
   endfunction
@@ -1011,6 +1105,7 @@ module iw_tb;
   function automatic void observe_retire();
     int id;
     int r;
+    int previous;
     logic after_exception;
     after_exception = 1'b0;
     for (int i = 0; i < 4; i++) begin
@@ -1029,17 +1124,36 @@ module iw_tb;
         if (cycle < uop_complete_cycle[r] + 3) begin
           fail($sformatf("ret_valid[%0d]: micro-op %0d completed in cycle %0d", i, id, uop_complete_cycle[r]));
         end
+
+        // completions come only after the issue port, so a fixed-latency result is broadcast or waits in the
+        // queue before its producer is done, and the producer cannot retire ahead of the broadcast
+        if (uop_has_dst[r] && uop_latency[r] != 2'd0 && (uop_wake_cycle[r] < 0 || uop_wake_cycle[r] > cycle - 2)) begin
+          fail($sformatf("ret_valid[%0d]: micro-op %0d retired in cycle %0d, its result broadcast in %0d", i, id,
+                         cycle - 2, uop_wake_cycle[r]));
+        end
         if (dut_ret_record[46*i +: 46] !== uop_record[r] || dut_ret_has_dst[i] !== uop_has_dst[r] ||
             dut_ret_dst_tag[8*i +: 8] !== uop_dst_tag[r] || dut_ret_exception[i] !== uop_complete_exception[r]) begin
           fail($sformatf("ret lane %0d: record %h tag %h exception %b, expected micro-op %0d with %h %h %b", i,
                          dut_ret_record[46*i +: 46], dut_ret_dst_tag[8*i +: 8], dut_ret_exception[i], id,
                          uop_record[r], uop_dst_tag[r], uop_complete_exception[r]));
         end
+        if (uop_recovery[r]) begin
+          count_recovered_commits++;
+        end
         uop_state[r] = STATE_RETIRED;
+        uop_report_cycle[r] = cycle;
         live_uops--;
         count_retired++;
         last_progress = cycle;
         if (uop_has_dst[r]) begin
+          commit_tag[uop_arch_dst[r]] = uop_dst_tag[r];
+          commit_producer[uop_arch_dst[r]] = id;
+
+          previous = uop_old_producer[r];
+          if (previous >= 0 && uop_number[at(previous)] == previous && uop_wake_owed[at(previous)]) begin
+            fail($sformatf("ret lane %0d: micro-op %0d frees tag %h while its producer %0d still owes the broadcast", i, id,
+                           uop_old_tag[r], previous));
+          end
           release_tag(uop_old_tag[r], 1'b0);
         end
         if (dut_ret_exception[i] === 1'b1) begin
@@ -1125,6 +1239,20 @@ module iw_tb;
         hook_retire_uop = -1;
         hook_retire_fired++;
       end
+    end
+
+    // commit hook: flush_all one or two cycles after the named micro-op's row retires
+    if (hook_commit_uop >= 0 && is_live(hook_commit_uop)) begin
+      entry = uop_entry[at(hook_commit_uop)];
+      if (in_window(entry) && age_of(entry) == 0 && model.retire_span == 4) begin
+        hook_commit_cycle = cycle;
+        flush_all_cycle = cycle + hook_commit_delay;
+        hook_commit_uop = -1;
+      end
+    end
+    if (flush_all_cycle == cycle) begin
+      want_all = 1'b1;
+      flush_all_cycle = NEVER;
     end
 
     // mispredicted branches
@@ -1278,7 +1406,7 @@ module iw_tb;
     if (resume_cycle == cycle) begin
       dispatch_paused = 1'b0;
     end
-    if (!held_valid && !suppress_present && (!dispatch_paused || force_present)) begin
+    if (!held_valid && !suppress_present && recovery_cycle == NEVER && (!dispatch_paused || force_present)) begin
       if (queue_count == 0 && ((generate_random && generated < generate_limit && !chance(knob_idle)) || force_present)) begin
         generate_bundle();
       end
@@ -1318,6 +1446,13 @@ module iw_tb;
 
   // the sender's own rules on what it drives
   function automatic void check_sender_rules();
+    if (held_valid && held_first_cycle <= last_flush_cycle) begin
+      fail($sformatf("sender: a bundle first presented in cycle %0d is still presented after the flush in cycle %0d",
+                     held_first_cycle, last_flush_cycle));
+    end
+    if (!(disp_config && disp_valid[0]) && (disp_valid & port_disabled) != 4'b0000) begin
+      fail($sformatf("sender: disp_valid %b in an ordinary bundle while ports %b are disabled", disp_valid, port_disabled));
+    end
     for (int j = 0; j < sent_late_count; j++) begin
       if (!is_live(sent_late_id[j]) || uop_state[at(sent_late_id[j])] != STATE_ISSUED) begin
         fail($sformatf("sender: late tag for micro-op %0d, which is squashed or not issued", sent_late_id[j]));
@@ -1330,44 +1465,102 @@ module iw_tb;
     end
   endfunction
 
+  function automatic void drop_uop(int r, logic restore);
+    // a producer squashed before its issue port showed it was granted no earlier than two cycles before the flush,
+    // so a broadcast ahead of that grant plus its latency named a tag that no granted micro-op held
+    if (uop_wake_cycle[r] >= 0 && uop_issue_cycle[r] < 0 && uop_wake_cycle[r] < cycle - 2 + int'(uop_latency[r])) begin
+      fail($sformatf("micro-op %0d (tag %h, latency %0d) squashed in cycle %0d before its issue port, broadcast in %0d",
+                     uop_number[r], uop_dst_tag[r], uop_latency[r], cycle, uop_wake_cycle[r]));
+    end
+    uop_state[r] = STATE_SQUASHED;
+    live_uops--;
+    count_squashed++;
+    if (uop_wake_owed[r]) begin
+      uop_wake_owed[r] = 1'b0;
+      owed_wakes--;
+    end
+    if (uop_has_dst[r]) begin
+      if (restore) begin
+        map_tag[uop_arch_dst[r]] = uop_old_tag[r];
+        map_producer[uop_arch_dst[r]] = uop_old_producer[r];
+      end
+      release_tag(uop_dst_tag[r], reuse_first);
+    end
+  endfunction
+
   // squash of the younger micro-ops and rename recovery
   function automatic void squash(logic everything, int flush_point);
     int point_age;
     int id;
     int r;
-    point_age = everything ? -1 : age_of(flush_point);
-    for (int a = 0; a < ENTRIES; a++) begin
-      int entry;
-      if (a < model.occupancy && a > point_age) begin
-        entry = (model.head + a) % ENTRIES;
-        id = entry_uop[entry];
-        if (id >= 0 && is_live(id) && uop_entry[at(id)] == entry) begin
-          uop_squash_cycle[at(id)] = cycle;
+
+    // after flush_all a completed micro-op may already have retired, which only the next two cycles' reports
+    // tell, so it waits for them and the register map is then restored from the committed one
+    if (everything) begin
+      for (id = oldest_id; id < next_id; id++) begin
+        r = at(id);
+        if (uop_number[r] == id && uop_state[r] == STATE_DONE) begin
+          uop_recovery[r] = 1'b1;
+        end else if (is_live(id)) begin
+          uop_squash_cycle[r] = cycle;
+        end
+      end
+      recovery_cycle = cycle + 2;
+    end else begin
+      point_age = age_of(flush_point);
+      for (int a = 0; a < ENTRIES; a++) begin
+        int entry;
+        if (a < model.occupancy && a > point_age) begin
+          entry = (model.head + a) % ENTRIES;
+          id = entry_uop[entry];
+          if (id >= 0 && is_live(id) && uop_entry[at(id)] == entry) begin
+            uop_squash_cycle[at(id)] = cycle;
+          end
         end
       end
     end
+
+    // the waiting bundle is withdrawn, and a packet is presented again as a new bundle
     for (int k = 0; k < 4; k++) begin
       if (held_valid && !held_config && held_id[k] >= 0) begin
         uop_squash_cycle[at(held_id[k])] = cycle;
       end
     end
+    if (held_valid) begin
+      count_withdrawn++;
+      if (held_config) begin
+        requeue_config();
+      end
+      held_valid = 1'b0;
+    end
+
     for (id = next_id - 1; id >= oldest_id; id--) begin
       r = at(id);
       if (uop_number[r] == id && uop_squash_cycle[r] == cycle && uop_state[r] != STATE_SQUASHED) begin
-        uop_state[r] = STATE_SQUASHED;
-        live_uops--;
-        count_squashed++;
-        if (uop_has_dst[r]) begin
-          map_tag[uop_arch_dst[r]] = uop_old_tag[r];
-          map_producer[uop_arch_dst[r]] = uop_old_producer[r];
-          release_tag(uop_dst_tag[r], reuse_first);
+        drop_uop(r, !everything);
+      end
+    end
+    last_progress = cycle;
+  endfunction
+
+  // after flush_all, whatever the reports did not commit is squashed
+  function automatic void recover();
+    for (int id = oldest_id; id < next_id; id++) begin
+      int r;
+      r = at(id);
+      if (uop_number[r] == id && uop_recovery[r]) begin
+        uop_recovery[r] = 1'b0;
+        if (uop_state[r] == STATE_DONE) begin
+          uop_squash_cycle[r] = cycle;
+          drop_uop(r, 1'b0);
         end
       end
     end
-    if (held_valid && !held_config) begin
-      held_valid = 1'b0;
+    for (int a = 0; a < REGS; a++) begin
+      map_tag[a] = commit_tag[a];
+      map_producer[a] = commit_producer[a];
     end
-    last_progress = cycle;
+    recovery_cycle = NEVER;
   endfunction
 
   // effects at the end of the cycle
@@ -1392,6 +1585,11 @@ module iw_tb;
       first_live_cycle = 1'b0;
     end
 
+    // a packet that disables a port binds the sender from the cycle after it is presented
+    if (held_valid && held_config) begin
+      port_disabled |= held_word[11:8];
+    end
+
     // late tags, before the races are classified
     for (int j = 0; j < sent_late_count; j++) begin
       r = at(sent_late_id[j]);
@@ -1401,6 +1599,7 @@ module iw_tb;
     end
 
     if (flush_valid) begin
+      last_flush_cycle = cycle;
       if (effective) begin
         count_flushes++;
         if (flush_all) begin
@@ -1426,9 +1625,15 @@ module iw_tb;
         if (!effective) begin
           held_valid = 1'b0;
           count_configs++;
+          port_disabled = held_word[11:8];
         end
       end else begin
         first = held_first_cycle;
+        for (int k = 0; k < 4; k++) begin
+          if (port_disabled[k] && !disp_valid[k]) begin
+            count_disabled_bubbles++;
+          end
+        end
         for (int k = 0; k < 4; k++) begin
           entry_uop[model.tail + k] = held_id[k];
           if (held_id[k] >= 0) begin
@@ -1503,6 +1708,9 @@ module iw_tb;
       awaiting_flush_all = 1'b0;
       flush_all_due = NEVER;
     end
+    if (recovery_cycle == cycle) begin
+      recover();
+    end
   endfunction
 
   function automatic void lose_everything();
@@ -1514,6 +1722,10 @@ module iw_tb;
         uop_state[r] = STATE_LOST;
         count_lost++;
       end
+    end
+    for (int i = 0; i < RING; i++) begin
+      uop_wake_owed[i] = 1'b0;
+      uop_recovery[i] = 1'b0;
     end
     live_uops = 0;
     reset_sender();
@@ -1635,7 +1847,7 @@ module iw_tb;
     int start;
     start = cycle;
     while (!(queue_count == 0 && !held_valid && live_uops == 0 && !awaiting_flush_all && model.occupancy == 0 &&
-             late_queue_count == 0 && !request_flush)) begin
+             late_queue_count == 0 && !request_flush && owed_wakes == 0 && recovery_cycle == NEVER)) begin
       if (cycle - start > limit) begin
         fail($sformatf("bench: window did not drain within %0d cycles (live %0d, queued %0d)", limit, live_uops, queue_count));
         @(tick_done);
@@ -1744,6 +1956,8 @@ module iw_tb;
       uop_number[i] = -1;
       uop_state[i] = STATE_FREE;
       uop_squash_cycle[i] = -1;
+      uop_wake_owed[i] = 1'b0;
+      uop_recovery[i] = 1'b0;
     end
     queue_head = 0;
     queue_count = 0;
@@ -1763,6 +1977,8 @@ module iw_tb;
     hook_grant_ports = 4'b0000;
     hook_retire_fired = 0;
     hook_retire_point = -1;
+    hook_commit_delay = 1;
+    hook_commit_cycle = -1;
     hook_resume = 1'b0;
     request_all = 1'b0;
     request_uop = -1;
@@ -1798,6 +2014,10 @@ module iw_tb;
     count_long_hold = 0;
     count_flush_with_take = 0;
     count_flush_with_complete = 0;
+    count_late_wakes = 0;
+    count_disabled_bubbles = 0;
+    count_withdrawn = 0;
+    count_recovered_commits = 0;
     for (int l = 0; l < 4; l++) begin
       consumers_by_class[l] = 0;
     end
@@ -2111,17 +2331,358 @@ module iw_tb;
     reuse_first = 1'b0;
   endtask
 
-  // latency classes on every port, result-slot conflicts in every row, and dependents of each class
-  task automatic test_latency();
-    int blocks_before;
-    int slot1_entries;
-    int slot2_entries;
-    int other_entries;
-    int order [4];
+  // a single-cycle dependent beside a stream of latency-3 grants on its port
+  task automatic latency_stream();
+    int stream [31];
+    int first;
+    int producer;
+    int dependent;
+    int gap;
+    int late_count;
+    int displaced_before;
+    quiet_knobs();
+    displaced_before = model.count_displaced;
+    wait_idle(600);
+    while (model.tail != ENTRIES - 8) begin
+      for (int n = ((ENTRIES - 8 - model.tail + ENTRIES) % ENTRIES) / 4; n > 0; n--) begin
+        void'(push_bundle(op(-1, -1, -1, 1), op(-1, -1, -1, 1), op(-1, -1, -1, 1), op(-1, -1, -1, 1)));
+      end
+      wait_idle(600);
+    end
+
+    // the producer waits behind two latency-3 results of its own, so the stream is running when it goes
+    first = push_bundle(op(8, -1, -1, 3), op(4, -1, -1, 3), op(6, 4, -1, 3), empty_slot());
+    stream[0] = first;
+    stream[1] = push_bundle(op(9, -1, -1, 3), op(5, 6, -1, 1), empty_slot(), empty_slot());
+    producer = stream[1] + 1;
+    dependent = push_bundle(op(7, 5, -1, 1), empty_slot(), empty_slot(), empty_slot());
+    for (int n = 2; n < 31; n++) begin
+      stream[n] = push_bundle(op(10 + n % 16, -1, -1, 3), empty_slot(), empty_slot(), empty_slot());
+    end
+    wait_idle(600);
+
+    gap = uop_issue_cycle[at(dependent)] - uop_issue_cycle[at(producer)];
+    $display("latency stream: producer entry %0d issued on port %0d in cycle %0d, dependent entry %0d on port %0d in cycle %0d, gap %0d",
+             uop_entry[at(producer)], uop_issue_port[at(producer)], uop_issue_cycle[at(producer)],
+             uop_entry[at(dependent)], uop_issue_port[at(dependent)], uop_issue_cycle[at(dependent)], gap);
+    if (uop_entry[at(dependent)] != 0 || uop_issue_port[at(producer)] != 1 || uop_issue_port[at(dependent)] != 0 || gap != 1) begin
+      fail($sformatf("latency stream: dependent issued %0d cycles after its single-cycle producer, expected 1", gap));
+    end
+    late_count = 0;
+    for (int n = 0; n < 31; n++) begin
+      if (uop_wake_cycle[at(stream[n])] < 0) begin
+        fail($sformatf("latency stream: result of micro-op %0d never broadcast", stream[n]));
+      end else if (uop_wake_cycle[at(stream[n])] > uop_issue_cycle[at(stream[n])]) begin
+        late_count++;
+      end
+    end
+    $display("latency stream: %0d latency-3 results broadcast late, %0d displaced in the model", late_count,
+             model.count_displaced - displaced_before);
+    if (late_count == 0 || model.count_displaced == displaced_before) begin
+      fail("latency stream: no latency-3 result was displaced");
+    end
+  endtask
+
+  // a latency-3 result displaced behind a run of single-cycle grants on its port, while its producer is done at the
+  // head and a younger micro-op writes the same register again
+  task automatic latency_retire_held();
+    int producer;
+    int rewrite;
+    int entry;
+    int start;
+    int grant;
+    int wake;
+    int held_from;
+    int held_to;
+    int head_moved;
+    int first_report;
+    quiet_knobs();
+    wait_idle(600);
+    producer = push_bundle(op(1, -1, -1, 3), empty_slot(), empty_slot(), empty_slot());
+    rewrite = push_bundle(op(2, -1, -1, 1), op(1, -1, -1, 1), empty_slot(), empty_slot()) + 1;
+    for (int n = 0; n < 24; n++) begin
+      void'(push_bundle(op(3 + n % 8, -1, -1, 1), empty_slot(), empty_slot(), empty_slot()));
+    end
+    wait_state(producer, STATE_WINDOW, 50);
+    entry = uop_entry[at(producer)];
+    held_from = -1;
+    held_to = -1;
+    head_moved = -1;
+    first_report = -1;
+    start = cycle;
+    while (uop_state[at(producer)] != STATE_RETIRED && cycle - start < 300) begin
+      next_cycle();
+      if (model.head == entry && model.done[entry] && model.queued(entry)) begin
+        if (held_from < 0) held_from = cycle;
+        held_to = cycle;
+      end
+      if (held_from >= 0 && head_moved < 0 && model.head != entry) begin
+        head_moved = cycle;
+      end
+
+      // the producer is the oldest micro-op, so no lane may be valid before its own
+      if (held_from >= 0 && first_report < 0 && cycle >= held_from + 2 && dut_ret_valid !== 4'b0000) begin
+        first_report = cycle;
+      end
+    end
+    wait_idle(600);
+
+    grant = uop_issue_cycle[at(producer)] - 3;
+    wake = uop_wake_cycle[at(producer)];
+    $display("retire held: producer entry %0d granted in cycle %0d for slot %0d, done at the head and queued from %0d to %0d, broadcast in %0d",
+             entry, grant, grant + 3, held_from, held_to, wake);
+    $display("retire held: first lane after the hold in %0d, producer reported in %0d (retired in %0d), head past it in %0d, rewrite of its register completed in %0d and reported in %0d",
+             first_report, uop_report_cycle[at(producer)], uop_report_cycle[at(producer)] - 2, head_moved,
+             uop_complete_cycle[at(rewrite)], uop_report_cycle[at(rewrite)]);
+    if (held_from < 0 || held_to - held_from < 4 || wake <= grant + 3) begin
+      fail("retire held: the producer was never done at the head for several cycles with its result displaced");
+    end else begin
+      if (held_to != wake - 1) begin
+        fail($sformatf("retire held: result queued until cycle %0d, broadcast in %0d", held_to, wake));
+      end
+      if (first_report != wake + 2 || uop_report_cycle[at(producer)] != wake + 2 || head_moved != wake + 1) begin
+        fail($sformatf("retire held: broadcast in %0d, expected the head to move in %0d and the producer on lane 0 in %0d",
+                       wake, wake + 1, wake + 2));
+      end
+      if (uop_complete_cycle[at(rewrite)] >= wake || uop_report_cycle[at(rewrite)] <= wake) begin
+        fail("retire held: the rewrite of the register did not complete before the broadcast and retire after it");
+      end
+    end
+  endtask
+
+  // grants of latency 3, 2 and 1 in consecutive cycles claim one slot on every port, and a flush meets them
+  task automatic latency_pileup();
+    int older;
+    int third;
+    int second;
+    int single;
+    int grant;
+    int squashed_before;
+    int silent_before;
+    int expect_third;
+    int expect_second;
+    int expect_single;
+    slot_spec_t held;
+    quiet_knobs();
+    for (int variant = 0; variant < 4; variant++) begin
+      wait_idle(600);
+      squashed_before = model.count_queue_squashed;
+      silent_before = model.count_silent_claims;
+      held = op(-1, -1, -1, 1);
+      held.hold = 1'b1;
+      older = push_bundle(op(-1, -1, -1, 1), op(-1, -1, -1, 1), op(-1, -1, -1, 1), held);
+      third = push_bundle(op(1, -1, -1, 3), op(2, -1, -1, 3), op(3, -1, -1, 3), op(4, -1, -1, 3));
+      second = push_bundle(op(5, -1, -1, 2), op(6, -1, -1, 2), op(7, -1, -1, 2), op(8, -1, -1, 2));
+      single = -1;
+      if (variant < 3) begin
+        single = push_bundle(op(9, -1, -1, 1), op(10, -1, -1, 1), op(11, -1, -1, 1), op(12, -1, -1, 1));
+      end
+
+      // the flush comes in the cycle that decides the shared slot or the one after, and squashes in turn the
+      // latency-1 row (0), the queued latency-2 results (1), both queued rows (2) or the latency-2 row that
+      // takes the slot when no latency-1 grant competes (3)
+      hook_grant_uop = variant < 3 ? single : second;
+      hook_grant_delay = variant == 0 ? 0 : 1;
+      case (variant)
+        0: hook_flush_uop = second + 3;
+        2: hook_flush_uop = older + 3;
+        default: hook_flush_uop = third + 3;
+      endcase
+      wait_state(older + 3, STATE_ISSUED, 60);
+      wait_cycles(12);
+      release_hold(older + 3);
+      wait_idle(600);
+
+      grant = hook_grant_cycle;
+      case (variant)
+        0: begin
+          expect_third = grant + 2;
+          expect_second = grant + 3;
+          expect_single = -1;
+        end
+        1: begin
+          expect_third = grant + 2;
+          expect_second = -1;
+          expect_single = grant + 1;
+        end
+        2: begin
+          expect_third = -1;
+          expect_second = -1;
+          expect_single = grant + 1;
+        end
+        default: begin
+          expect_third = grant + 3;
+          expect_second = -1;
+          expect_single = -1;
+        end
+      endcase
+      for (int p = 0; p < 4; p++) begin
+        int wake_single;
+        wake_single = single < 0 ? -1 : uop_wake_cycle[at(single + p)];
+        if (uop_wake_cycle[at(third + p)] != expect_third || uop_wake_cycle[at(second + p)] != expect_second ||
+            wake_single != expect_single) begin
+          fail($sformatf("slot pileup %0d port %0d: broadcasts of latency 3, 2, 1 in cycles %0d %0d %0d, expected %0d %0d %0d (grant in %0d)",
+                         variant, p, uop_wake_cycle[at(third + p)], uop_wake_cycle[at(second + p)], wake_single,
+                         expect_third, expect_second, expect_single, grant));
+        end
+      end
+      $display("slot pileup %0d: hooked grant in cycle %0d, queued results squashed %0d, slots taken by a squashed result %0d", variant,
+               grant, model.count_queue_squashed - squashed_before, model.count_silent_claims - silent_before);
+      if (model.count_queue_squashed - squashed_before != (variant == 1 || variant == 2 ? 4 : 0) ||
+          model.count_silent_claims - silent_before != (variant == 1 ? 0 : 4)) begin
+        fail($sformatf("slot pileup %0d: the flush did not meet the queue as planned", variant));
+      end
+    end
+  endtask
+
+  // two displaced results wait on one port and a flush squashes either the head of the queue (younger than the flush
+  // point) or the result behind it (older head), in the cycle that a grant claims the next slot or one cycle later
+  task automatic latency_queue_flush();
+    int port;
+    logic mirror;
+    int delay;
+    int single;
+    int claim;
+    int second;
+    int third;
+    int survivor;
+    int victim;
+    int point;
+    int start;
+    int grant;
+    int flush_cycle;
+    int queue_depth;
+    int head_entry;
+    int behind_entry;
+    int expect_wake;
+    int survivor_count;
+    int victim_count;
+    int port_count;
+    int port_first;
+    logic [7:0] survivor_tag;
+    logic [7:0] victim_tag;
+    string wake_cycles;
+    slot_spec_t timer;
     slot_spec_t slots [4];
     quiet_knobs();
-    blocks_before = model.count_reserve_blocks;
-    other_entries = 0;
+    for (int variant = 0; variant < 16; variant++) begin
+      port = variant % 4;
+      mirror = (variant / 4) % 2 == 1;
+      delay = variant / 8;
+      wait_idle(600);
+
+      // one load a slot, whose late tags release the port's latency-3, latency-2 and two single-cycle grants in
+      // consecutive cycles
+      for (int k = 0; k < 4; k++) begin
+        timer = op(1 + k, -1, -1, 0);
+        timer.late_delay = 8'(4 + k);
+        slots[k] = timer;
+      end
+      void'(push_bundle(slots[0], slots[1], slots[2], slots[3]));
+
+      // the single-cycle micro-ops are the oldest, and the flush names the older of the two queued results
+      for (int k = 0; k < 4; k++) begin
+        slots[k] = empty_slot();
+      end
+      slots[port] = op(5, 3, -1, 1);
+      single = push_bundle(slots[0], slots[1], slots[2], slots[3]);
+      slots[port] = op(6, 4, -1, 1);
+      claim = push_bundle(slots[0], slots[1], slots[2], slots[3]);
+      if (mirror) begin
+        slots[port] = op(8, 1, -1, 3);
+        third = push_bundle(slots[0], slots[1], slots[2], slots[3]);
+        slots[port] = op(7, 2, -1, 2);
+        second = push_bundle(slots[0], slots[1], slots[2], slots[3]);
+        survivor = third;
+        victim = second;
+      end else begin
+        slots[port] = op(7, 2, -1, 2);
+        second = push_bundle(slots[0], slots[1], slots[2], slots[3]);
+        slots[port] = op(8, 1, -1, 3);
+        third = push_bundle(slots[0], slots[1], slots[2], slots[3]);
+        survivor = second;
+        victim = third;
+      end
+      point = survivor;
+      hook_grant_uop = claim;
+      hook_grant_delay = delay;
+      hook_flush_uop = point;
+      hook_grant_cycle = -1;
+
+      // every broadcast of the two tags, and of the port once the survivor has gone
+      start = cycle;
+      flush_cycle = -1;
+      queue_depth = 0;
+      head_entry = -1;
+      behind_entry = -1;
+      survivor_count = 0;
+      victim_count = 0;
+      port_count = 0;
+      port_first = -1;
+      wake_cycles = "";
+      wait_state(survivor, STATE_WINDOW, 50);
+      wait_state(victim, STATE_WINDOW, 50);
+      survivor_tag = uop_dst_tag[at(survivor)];
+      victim_tag = uop_dst_tag[at(victim)];
+      while (!(hook_grant_cycle >= start && cycle >= hook_grant_cycle + 24) && cycle - start < 200) begin
+        next_cycle();
+        if (flush_valid && !flush_all && flush_cycle < 0) begin
+          flush_cycle = cycle;
+          queue_depth = model.queue_count[port];
+          head_entry = model.queue_entry[port][0];
+          behind_entry = model.queue_entry[port][1];
+        end
+        for (int p = 0; p < 4; p++) begin
+          if (dut_iss_wake_valid[p] === 1'b1 && dut_iss_wake_tag[8*p +: 8] === survivor_tag) begin
+            survivor_count++;
+            wake_cycles = $sformatf("%s %0d", wake_cycles, cycle);
+          end
+          if (dut_iss_wake_valid[p] === 1'b1 && dut_iss_wake_tag[8*p +: 8] === victim_tag && flush_cycle >= 0) begin
+            victim_count++;
+          end
+        end
+        if (survivor_count > 0 && dut_iss_wake_valid[port] === 1'b1 && dut_iss_wake_tag[8*port +: 8] !== survivor_tag) begin
+          port_count++;
+          if (port_first < 0) port_first = cycle;
+        end
+      end
+      wait_idle(600);
+
+      grant = hook_grant_cycle;
+      expect_wake = grant + 2 + (mirror ? 0 : delay);
+      $display("queue flush %0d port %0d: entries %0d (latency 3) and %0d (latency 2) queued at the flush of entry %0d in cycle %0d, last claim granted in %0d",
+               variant, port, head_entry, behind_entry, uop_entry[at(point)], flush_cycle, grant);
+      $display("queue flush %0d port %0d: survivor entry %0d tag %h broadcast in cycle%s, expected %0d only; squashed tag %h broadcast %0d times after the flush; port %0d broadcast %0d times from %0d to %0d after it",
+               variant, port, uop_entry[at(survivor)], survivor_tag, wake_cycles, expect_wake, victim_tag, victim_count,
+               port, port_count, expect_wake + 1, grant + 24);
+      if (grant < start || flush_cycle != grant + delay || queue_depth != 2 || head_entry != uop_entry[at(third)] ||
+          behind_entry != uop_entry[at(second)] || uop_wake_cycle[at(single)] != grant || uop_wake_cycle[at(claim)] != grant + 1) begin
+        fail($sformatf("queue flush %0d: the two results were not queued behind the planned grants at the flush", variant));
+      end
+      if (survivor_count != 1 || uop_wake_cycle[at(survivor)] != expect_wake || victim_count != 0 || port_count != 0) begin
+        fail($sformatf("queue flush %0d: survivor broadcast %0d times (expected once, in %0d), squashed result %0d times, then %0d more on port %0d from cycle %0d",
+                       variant, survivor_count, expect_wake, victim_count, port_count, port, port_first));
+      end
+    end
+  endtask
+
+  // latency classes on every port, displaced results from every entry, and dependents of each class
+  task automatic test_latency();
+    int displaced_before;
+    int depth_two_before;
+    int third_entries;
+    int second_entries;
+    int holds_before;
+    int hold_flushes_before;
+    int order [4];
+    slot_spec_t slots [4];
+    latency_stream();
+    latency_retire_held();
+    latency_pileup();
+    latency_queue_flush();
+    quiet_knobs();
+    displaced_before = model.count_displaced;
+    depth_two_before = model.count_queue_two;
     order[0] = 3;
     order[1] = 2;
     order[2] = 1;
@@ -2142,24 +2703,17 @@ module iw_tb;
       void'(push_bundle(slots[0], slots[1], slots[2], slots[3]));
     end
     wait_idle(2000);
-
-    // latency 3, variable latency and no destination need no free slot, seven rows a round
-    for (int round = 0; round < ENTRIES / 4; round++) begin
-      wait_idle(200);
-      for (int j = 0; j < 7; j++) begin
-        for (int p = 0; p < 4; p++) begin
-          case (j)
-            0, 1, 3: slots[p] = op(1 + 4 * j + p, -1, -1, 3);
-            2: slots[p] = op(1 + 4 * j + p, -1, -1, 0);
-            4: slots[p] = op(-1, -1, -1, 2);
-            5: slots[p] = op(-1, -1, -1, 1);
-            default: slots[p] = op(-1, 1 + p, 1 + 8 + p, 1);
-          endcase
-        end
-        void'(push_bundle(slots[0], slots[1], slots[2], slots[3]));
-      end
+    third_entries = 0;
+    second_entries = 0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      third_entries += int'(model.displaced_seen[e][1]);
+      second_entries += int'(model.displaced_seen[e][0]);
     end
-    wait_idle(2000);
+    $display("displaced results %0d, queue depth two reached %0d times; entries displaced with latency 3: %0d, latency 2: %0d, of %0d",
+             model.count_displaced - displaced_before, model.count_queue_two - depth_two_before, third_entries, second_entries, ENTRIES);
+    if (third_entries != ENTRIES || second_entries != ENTRIES || model.count_queue_two == depth_two_before) begin
+      fail("some entries never had a displaced result, or no queue reached depth two");
+    end
 
     knob_slot_valid = 900;
     knob_idle = 100;
@@ -2179,40 +2733,116 @@ module iw_tb;
     end
     generate_random = 1'b0;
     wait_idle(2000);
-    $display("result-slot conflicts %0d, dependents of latency 0/1/2/3: %0d %0d %0d %0d", model.count_reserve_blocks - blocks_before,
-             consumers_by_class[0], consumers_by_class[1], consumers_by_class[2], consumers_by_class[3]);
-    if (model.count_reserve_blocks == blocks_before) begin
-      fail("no result-slot conflict occurred");
-    end
-    slot1_entries = 0;
-    slot2_entries = 0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      slot1_entries += int'(model.blocked_by_slot1[e]);
-      slot2_entries += int'(model.blocked_by_slot2[e]);
-    end
-    $display("entries held back by a reserved slot: %0d with latency 1, %0d with latency 2, of %0d", slot1_entries, slot2_entries, ENTRIES);
-    if (slot1_entries != ENTRIES || slot2_entries != ENTRIES) begin
-      fail("some entries were never held back by a reserved result slot");
-    end
-    slot1_entries = 0;
-    slot2_entries = 0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      slot1_entries += int'(model.passed_slot1[e]);
-      slot2_entries += int'(model.passed_slot2[e]);
-    end
-    for (int e = 0; e < ENTRIES; e++) begin
-      other_entries += int'(model.passed_other[e]);
-    end
-    $display("entries granted past a reserved slot: %0d without a destination and latency 1, %0d with latency 2, %0d with latency 3 or variable",
-             slot1_entries, slot2_entries, other_entries);
-    if (slot1_entries != ENTRIES || slot2_entries != ENTRIES || other_entries != ENTRIES) begin
-      fail("some entries were never granted past a reserved result slot");
-    end
+    $display("dependents of latency 0/1/2/3: %0d %0d %0d %0d, results broadcast late %0d",
+             consumers_by_class[0], consumers_by_class[1], consumers_by_class[2], consumers_by_class[3], count_late_wakes);
     for (int l = 0; l < 4; l++) begin
       if (consumers_by_class[l] == 0) begin
         fail($sformatf("no dependent of a latency %0d producer", l));
       end
     end
+
+    // independent micro-ops that complete at once, mostly single-cycle, so that displaced results often hold the
+    // head, with flushes that meet such a hold
+    holds_before = model.count_retire_holds;
+    hold_flushes_before = model.count_retire_hold_flushes;
+    quiet_knobs();
+    knob_has_dst = 1000;
+    knob_latency[1] = 650;
+    knob_latency[2] = 100;
+    knob_latency[3] = 250;
+    knob_complete_max = 2;
+    knob_mispredict = 20;
+    knob_flush_random = 30;
+    knob_flush_all = 5;
+    generate_limit = generated + 600;
+    generate_random = 1'b1;
+    while (generated < generate_limit || queue_count > 0 || held_valid) begin
+      @(tick_done);
+    end
+    generate_random = 1'b0;
+    wait_idle(2000);
+    $display("random retire holds behind a queued result: %0d cycles, %0d of them with a flush",
+             model.count_retire_holds - holds_before, model.count_retire_hold_flushes - hold_flushes_before);
+    if (model.count_retire_holds == holds_before || model.count_retire_hold_flushes == hold_flushes_before) begin
+      fail("no retire was held by a queued result in random traffic, or no flush met such a hold");
+    end
+  endtask
+
+  // a match kept for a bundle that a flush cancels must not reach the first bundle after it, which reuses the tag
+  task automatic race_cancelled_bundle();
+    int older;
+    int branch;
+    int producer;
+    int waiting;
+    int consumer;
+    int reused;
+    int start;
+    int flush_cycle;
+    int grant;
+    slot_spec_t slots [4];
+    slot_spec_t held;
+    quiet_knobs();
+    reuse_first = 1'b1;
+    wait_idle(600);
+
+    // correct path: two loads and a branch that holds the window
+    slots[0] = op(20, -1, -1, 0);
+    slots[0].late_delay = 8'd40;
+    slots[1] = op(21, -1, -1, 0);
+    slots[1].late_delay = 8'd80;
+    slots[2] = op(-1, -1, -1, 1);
+    slots[3] = op(-1, -1, -1, 1);
+    slots[3].mispredict = 1'b1;
+    slots[3].hold = 1'b1;
+    older = push_bundle(slots[0], slots[1], slots[2], slots[3]);
+    branch = older + 3;
+
+    // wrong path: the producer that the waiting bundle reads, and rows that fill the window
+    held = op(-1, -1, -1, 1);
+    held.hold = 1'b1;
+    producer = push_bundle(op(22, 20, -1, 1), held, held, held);
+    for (int n = 2; n < ENTRIES / 4; n++) begin
+      void'(push_bundle(held, held, held, held));
+    end
+    waiting = push_bundle(op(-1, 22, -1, 1), empty_slot(), empty_slot(), empty_slot());
+
+    // correct path again: slot 0 reads the freed tag, now written by a producer that waits for the second load
+    slots[0] = op(-1, -1, -1, 1);
+    slots[0].src0_next = 1'b1;
+    consumer = push_bundle(slots[0], op(23, 21, -1, 1), empty_slot(), empty_slot());
+    reused = consumer + 1;
+
+    start = cycle;
+    while (!(uop_number[at(producer)] == producer && uop_wake_cycle[at(producer)] >= 0) && cycle - start < 300) begin
+      next_cycle();
+    end
+    if (!(held_valid && held_id[0] == waiting && dut_disp_ready === 1'b0)) begin
+      fail("cancelled bundle: the bundle was not waiting when its source was broadcast");
+    end
+    request_uop = branch;
+    request_all = 1'b0;
+    request_flush = 1'b1;
+    next_cycle();
+    flush_cycle = cycle;
+    if (model.kept0[0] !== 1'b1) begin
+      fail("cancelled bundle: no match was kept for the waiting bundle");
+    end
+    wait_state(consumer, STATE_ISSUED, 300);
+    release_hold(branch);
+    wait_idle(600);
+
+    grant = uop_issue_cycle[at(consumer)] - 3;
+    $display("cancelled bundle: tag %h broadcast in cycle %0d, flush in %0d, reused from %0d, its new producer broadcast in %0d, consumer granted in %0d",
+             uop_dst_tag[at(producer)], uop_wake_cycle[at(producer)], flush_cycle, uop_present_cycle[at(consumer)],
+             uop_wake_cycle[at(reused)], grant);
+    if (uop_state[at(waiting)] != STATE_SQUASHED || uop_dst_tag[at(reused)] != uop_dst_tag[at(producer)] ||
+        uop_src_tag[at(consumer)][0] != uop_dst_tag[at(producer)] || uop_present_cycle[at(consumer)] != flush_cycle + 1) begin
+      fail("cancelled bundle: the tag was not reused by the first bundle after the flush");
+    end
+    if (uop_wake_cycle[at(reused)] < 0 || grant < uop_wake_cycle[at(reused)]) begin
+      fail("cancelled bundle: the consumer was granted before its new producer was broadcast");
+    end
+    reuse_first = 1'b0;
   endtask
 
   // dispatch racing broadcasts and late tags, and bundles held under backpressure
@@ -2272,6 +2902,60 @@ module iw_tb;
     if (model.count_kept_matches == 0 || model.count_dispatch_matches == 0) begin
       fail("no entry was written ready by a dispatch-time match");
     end
+    race_cancelled_bundle();
+  endtask
+
+  // port 1 stays off across a depth-limit packet, then comes back
+  task automatic config_depth_with_port_off();
+    int first;
+    int last;
+    int start;
+    int deepest;
+    int bubbles_before;
+    slot_spec_t slots [4];
+    quiet_knobs();
+    wait_idle(600);
+    bubbles_before = count_disabled_bubbles;
+    push_config(ENTRIES, 4'b0010);
+    first = -1;
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int n = 0; n < 6; n++) begin
+        for (int k = 0; k < 4; k++) begin
+          slots[k] = k == 1 ? empty_slot() : op(-1, -1, -1, 1);
+          slots[k].complete_delay = 8'd6;
+        end
+
+        // +break_rule=disabled_slot sends one micro-op to the disabled port, which the sender check must catch
+        if (phase == 0 && n == 2 && break_rule == "disabled_slot") begin
+          slots[1] = op(-1, -1, -1, 1);
+        end
+        last = push_bundle(slots[0], slots[1], slots[2], slots[3]);
+        if (first < 0) first = last;
+      end
+      if (phase == 0) begin
+        push_config(8, 4'b0010);
+      end
+    end
+    push_config(ENTRIES, 4'b0000);
+    last = push_bundle(op(-1, -1, -1, 1), op(-1, -1, -1, 1), op(-1, -1, -1, 1), op(-1, -1, -1, 1));
+
+    start = cycle;
+    deepest = 0;
+    while (!(uop_number[at(last + 3)] == last + 3 && uop_state[at(last + 3)] == STATE_RETIRED) && cycle - start < 1000) begin
+      if (model.depth == 8 && model.occupancy > deepest) deepest = model.occupancy;
+      next_cycle();
+    end
+    wait_idle(200);
+    $display("port 1 off: %0d bubbles in disabled slots, %0d entries at a depth limit of 8, last micro-op retired after %0d cycles",
+             count_disabled_bubbles - bubbles_before, deepest, cycle - start);
+    for (int id = first; id < last + 4; id++) begin
+      if (uop_state[at(id)] != STATE_RETIRED) begin
+        fail($sformatf("port 1 off: micro-op %0d did not retire", id));
+      end
+    end
+    if (count_disabled_bubbles - bubbles_before != 12 || deepest != 8 || uop_issue_port[at(last + 1)] != 1) begin
+      fail("port 1 off: expected 12 bubbles in slot 1, a window held at its depth limit and port 1 back in use");
+    end
   endtask
 
   // port enables and the depth limit
@@ -2280,44 +2964,40 @@ module iw_tb;
     int taken_before;
     int last;
     int expected;
+    int bubbles_before;
     int depth_values [6];
+    slot_spec_t slots [4];
     quiet_knobs();
     knob_has_dst = 500;
 
+    // while a port is off its slot carries bubbles, and with every port off no ordinary bundle is sent
     for (int pattern = 0; pattern < 5; pattern++) begin
       logic [3:0] disabled;
       disabled = pattern < 4 ? 4'(1 << pattern) : 4'b1111;
       wait_idle(600);
+      bubbles_before = count_disabled_bubbles;
       push_config(ENTRIES, disabled);
-      wait_cycles(2);
-      wait_idle(100);
-      base = push_bundle(op(-1, -1, -1, 1), op(-1, -1, -1, 1), op(-1, -1, -1, 1), op(-1, -1, -1, 1));
-      void'(push_bundle(op(-1, -1, -1, 1), op(-1, -1, -1, 1), op(-1, -1, -1, 1), op(-1, -1, -1, 1)));
-      wait_cycles(25);
-      for (int k = 0; k < 4; k++) begin
-        if (disabled[k] && uop_state[at(base + k)] != STATE_WINDOW) begin
-          fail($sformatf("micro-op %0d in the bank of disabled port %0d left the window", base + k, k));
+      for (int n = 0; n < 2 && disabled != 4'b1111; n++) begin
+        for (int k = 0; k < 4; k++) begin
+          slots[k] = disabled[k] ? empty_slot() : op(-1, -1, -1, 1);
         end
-        if (!disabled[k] && uop_issue_cycle[at(base + k)] < 0) begin
-          fail($sformatf("micro-op %0d on enabled port %0d was not issued", base + k, k));
-        end
-      end
-      taken_before = count_configs;
-      push_config(ENTRIES, 4'b0000);
-      while (count_configs == taken_before) begin
-        @(tick_done);
-      end
-      last = cycle;
-      for (int k = 0; k < 4; k++) begin
-        if (disabled[k]) begin
-          wait_state(base + k, STATE_ISSUED, 10);
-          if (uop_issue_cycle[at(base + k)] > last + 4) begin
-            fail($sformatf("micro-op %0d issued in cycle %0d, enabling packet taken in %0d", base + k, uop_issue_cycle[at(base + k)], last));
-          end
-        end
+        void'(push_bundle(slots[0], slots[1], slots[2], slots[3]));
       end
       wait_idle(200);
+      expected = disabled == 4'b1111 ? 0 : 2;
+      if (count_disabled_bubbles - bubbles_before != expected || port_disabled != disabled) begin
+        fail($sformatf("ports %b off: %0d bubbles in their slots, expected %0d", disabled, count_disabled_bubbles - bubbles_before, expected));
+      end
+      push_config(ENTRIES, 4'b0000);
+      base = push_bundle(op(-1, -1, -1, 1), op(-1, -1, -1, 1), op(-1, -1, -1, 1), op(-1, -1, -1, 1));
+      wait_idle(200);
+      for (int k = 0; k < 4; k++) begin
+        if (uop_issue_port[at(base + k)] != k) begin
+          fail($sformatf("micro-op %0d in slot %0d did not issue on its port after the ports were enabled", base + k, k));
+        end
+      end
     end
+    config_depth_with_port_off();
 
     depth_values[0] = 0;
     depth_values[1] = 3;
@@ -2479,6 +3159,45 @@ module iw_tb;
       end
     end
     push_config(ENTRIES, 4'b0000);
+
+    // a row retired one or two cycles before flush_all is still reported, and the sender commits it
+    for (int delay = 1; delay <= 2; delay++) begin
+      int committed;
+      int younger;
+      int retire_cycle;
+      int recovered_before;
+      slot_spec_t held [4];
+      wait_idle(600);
+      recovered_before = count_recovered_commits;
+      for (int k = 0; k < 4; k++) begin
+        held[k] = op(1 + k, -1, -1, 1);
+        held[k].hold = 1'b1;
+      end
+      committed = push_bundle(op(1, -1, -1, 1), op(2, -1, -1, 1), op(3, -1, -1, 1), op(4, -1, -1, 1));
+      younger = push_bundle(held[0], held[1], held[2], held[3]);
+      hook_commit_uop = committed;
+      hook_commit_delay = delay;
+      start = cycle;
+      while (hook_commit_uop >= 0 && cycle - start < 100) begin
+        next_cycle();
+      end
+      wait_idle(600);
+      retire_cycle = hook_commit_cycle;
+      $display("row retired in cycle %0d, flush_all in %0d: reported in %0d %0d %0d %0d, %0d committed through the reports after the flush",
+               retire_cycle, retire_cycle + delay, uop_report_cycle[at(committed)], uop_report_cycle[at(committed + 1)],
+               uop_report_cycle[at(committed + 2)], uop_report_cycle[at(committed + 3)], count_recovered_commits - recovered_before);
+      for (int k = 0; k < 4; k++) begin
+        if (uop_state[at(committed + k)] != STATE_RETIRED || uop_report_cycle[at(committed + k)] != retire_cycle + 2) begin
+          fail($sformatf("micro-op %0d retired in cycle %0d was not reported in cycle %0d", committed + k, retire_cycle, retire_cycle + 2));
+        end
+        if (map_tag[1 + k] != uop_dst_tag[at(committed + k)] || uop_state[at(younger + k)] != STATE_SQUASHED) begin
+          fail($sformatf("register %0d after flush_all does not hold the committed tag of micro-op %0d", 1 + k, committed + k));
+        end
+      end
+      if (count_recovered_commits - recovered_before != (delay == 1 ? 4 : 0)) begin
+        fail("the reports after flush_all were not taken as commits");
+      end
+    end
   endtask
 
   // nearly full window with the head at several places, flushes across the wrap
@@ -2662,8 +3381,10 @@ module iw_tb;
     rst_n = 1'b0;
     initialise();
     test_name = "workload";
+    break_rule = "";
     seed_value = 1;
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("break_rule=%s", break_rule));
     void'($value$plusargs("seed=%d", seed_value));
     prng = 32'h9e3779b9 ^ (32'(seed_value) * 32'h85ebca6b);
     if (prng == 32'd0) prng = 32'h1;
@@ -2698,13 +3419,18 @@ module iw_tb;
     if (count_taken_uops == 0 || count_retired == 0) begin
       fail("no traffic");
     end
+    if (owed_wakes != 0) begin
+      fail($sformatf("%0d displaced results were never broadcast", owed_wakes));
+    end
     $display("SUMMARY test=%s seed=%0d cycles=%0d taken=%0d issued=%0d retired=%0d squashed=%0d lost=%0d flushes=%0d flush_all=%0d ignored_flushes=%0d exceptions=%0d late_tags=%0d",
              test_name, seed_value, cycle, count_taken_uops, count_issued, count_retired, count_squashed, count_lost,
              count_flushes, count_flush_all, count_flush_ignored, count_exceptions, count_late);
-    $display("COVERAGE mispredicts=%0d configs=%0d duplicates=%0d ignored_completions=%0d grant_collisions=%0d withheld_late=%0d reserve_blocks=%0d kept_matches=%0d dispatch_matches=%0d flush_with_take=%0d flush_with_completion=%0d",
+    $display("COVERAGE mispredicts=%0d configs=%0d duplicates=%0d ignored_completions=%0d grant_collisions=%0d withheld_late=%0d kept_matches=%0d dispatch_matches=%0d flush_with_take=%0d flush_with_completion=%0d",
              count_mispredicts, count_configs, count_duplicates, count_spurious, count_grant_collisions, count_withheld_late,
-             model.count_reserve_blocks, model.count_kept_matches, model.count_dispatch_matches, count_flush_with_take,
-             count_flush_with_complete);
+             model.count_kept_matches, model.count_dispatch_matches, count_flush_with_take, count_flush_with_complete);
+    $display("COVERAGE displaced=%0d queue_depth_two=%0d queue_squashed=%0d silent_claims=%0d late_broadcasts=%0d retire_held_by_queue=%0d withdrawn_bundles=%0d disabled_slot_bubbles=%0d commits_after_flush_all=%0d",
+             model.count_displaced, model.count_queue_two, model.count_queue_squashed, model.count_silent_claims,
+             count_late_wakes, model.count_retire_holds, count_withdrawn, count_disabled_bubbles, count_recovered_commits);
     points = 0;
     for (int e = 0; e < ENTRIES; e++) begin
       points += int'(flush_entry_seen[e]);
