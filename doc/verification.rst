@@ -118,7 +118,12 @@ runs, and plants mutants in the RTL. All twelve runs reach 100% of lines and
 branches. The mutant check passes at its bars. The survivors change data
 registers or memory writes only while the matching valid is low, where the
 interface document leaves the outputs undefined, or act only when the
-occupancy exceeds the depth limit, which cannot happen.
+occupancy exceeds the depth limit, which cannot happen. One survivor in the
+displaced-result queue only changes which stale entry number the second queue
+position holds while it is empty, and every use of that number is qualified by
+its valid bit, so it is taken as equivalent at the ports. All twelve runs,
+including the queue cases of ``+test=latency``, pass on a copy of the RTL with
+that mutant planted.
 
 Own simulations
 ---------------

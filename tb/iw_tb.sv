@@ -2666,6 +2666,238 @@ module iw_tb;
     end
   endtask
 
+  // a bundle with a single micro-op, in the slot of its port
+  function automatic int push_on_port(int port, slot_spec_t spec);
+    slot_spec_t slots [4];
+    for (int k = 0; k < 4; k++) begin
+      slots[k] = empty_slot();
+    end
+    slots[port] = spec;
+    return push_bundle(slots[0], slots[1], slots[2], slots[3]);
+  endfunction
+
+  // a displaced result waits alone on one port and a second one joins behind it while a single-cycle grant takes
+  // the slot, then the first is done at the head (variant 0) or a flush between the two in age squashes the
+  // younger one, with the first result older in variants 1 and 2 and younger in 3 and 4
+  task automatic latency_queue_join();
+    int variant;
+    int port;
+    logic hold;
+    logic first_older;
+    int delay;
+    int first;
+    int second;
+    int middle;
+    int claims [7];
+    int older;
+    int younger;
+    int survivor;
+    int victim;
+    int first_entry;
+    int second_entry;
+    int start;
+    int grant;
+    int slot;
+    int queued_from;
+    int joined;
+    int flush_cycle;
+    int queue_depth;
+    int head_entry;
+    int behind_entry;
+    int held_from;
+    int held_to;
+    int head_moved;
+    int first_report;
+    int first_count;
+    int second_count;
+    int victim_count;
+    int port_count;
+    int port_first;
+    int claim_error;
+    logic [7:0] first_tag;
+    logic [7:0] second_tag;
+    logic [7:0] victim_tag;
+    string first_cycles;
+    string second_cycles;
+    slot_spec_t timer;
+    slot_spec_t slots [4];
+    quiet_knobs();
+    for (int run = 0; run < 20; run++) begin
+      variant = run / 4;
+      port = run % 4;
+      hold = variant == 0;
+      first_older = variant < 3;
+      delay = 2 - variant % 2;
+      wait_idle(600);
+
+      // late tags in consecutive cycles release the first result (latency 3), the second (latency 3) and the
+      // head of a chain of single-cycle micro-ops, each of which takes the port's next slot
+      for (int k = 0; k < 4; k++) begin
+        slots[k] = empty_slot();
+      end
+      for (int k = 0; k < 3; k++) begin
+        timer = op(1 + k, -1, -1, 0);
+        timer.late_delay = 8'(10 + k);
+        slots[k] = timer;
+      end
+      void'(push_bundle(slots[0], slots[1], slots[2], slots[3]));
+
+      // for the hold the first result is the oldest micro-op, otherwise the chain is older than both results
+      middle = -1;
+      if (hold) begin
+        first = push_on_port(port, op(4, 1, -1, 3));
+        second = push_on_port(port, op(5, 2, -1, 3));
+      end
+      claims[0] = push_on_port(port, op(6, 3, -1, 1));
+      for (int k = 1; k < 7; k++) begin
+        claims[k] = push_on_port(port, op(6 + k, 5 + k, -1, 1));
+      end
+      if (!hold && first_older) begin
+        first = push_on_port(port, op(4, 1, -1, 3));
+        middle = push_on_port(port, op(-1, -1, -1, 1));
+        second = push_on_port(port, op(5, 2, -1, 3));
+      end else if (!hold) begin
+        second = push_on_port(port, op(5, 2, -1, 3));
+        middle = push_on_port(port, op(-1, -1, -1, 1));
+        first = push_on_port(port, op(4, 1, -1, 3));
+      end
+      older = first_older ? first : second;
+      younger = first_older ? second : first;
+      survivor = older;
+      victim = younger;
+      if (!hold) begin
+        hook_grant_uop = claims[1];
+        hook_grant_delay = delay;
+        hook_flush_uop = middle;
+      end
+      hook_grant_cycle = -1;
+
+      wait_state(younger, STATE_WINDOW, 60);
+      wait_state(claims[6], STATE_WINDOW, 60);
+      first_entry = uop_entry[at(first)];
+      second_entry = uop_entry[at(second)];
+      first_tag = uop_dst_tag[at(first)];
+      second_tag = uop_dst_tag[at(second)];
+      victim_tag = uop_dst_tag[at(victim)];
+      start = cycle;
+      queued_from = -1;
+      joined = -1;
+      flush_cycle = -1;
+      queue_depth = 0;
+      head_entry = -1;
+      behind_entry = -1;
+      held_from = -1;
+      held_to = -1;
+      head_moved = -1;
+      first_report = -1;
+      first_count = 0;
+      second_count = 0;
+      victim_count = 0;
+      port_count = 0;
+      port_first = -1;
+      first_cycles = "";
+      second_cycles = "";
+      while (!(uop_issue_cycle[at(first)] >= 0 && cycle >= uop_issue_cycle[at(first)] + 27) && cycle - start < 200) begin
+        next_cycle();
+
+        // queue of the port as the cycle starts
+        if (queued_from < 0 && model.queue_count[port] == 1 && model.queue_entry[port][0] == first_entry) begin
+          queued_from = cycle;
+        end
+        if (joined < 0 && model.queue_count[port] == 2 && model.queue_entry[port][0] == first_entry &&
+            model.queue_entry[port][1] == second_entry) begin
+          joined = cycle;
+        end
+        if (flush_valid && !flush_all && flush_cycle < 0) begin
+          flush_cycle = cycle;
+          queue_depth = model.queue_count[port];
+          head_entry = model.queue_entry[port][0];
+          behind_entry = model.queue_entry[port][1];
+        end
+
+        // retire of the first result
+        if (hold && model.head == first_entry && model.done[first_entry] && model.queued(first_entry)) begin
+          if (held_from < 0) held_from = cycle;
+          held_to = cycle;
+        end
+        if (held_from >= 0 && head_moved < 0 && model.head != first_entry) begin
+          head_moved = cycle;
+        end
+        if (held_from >= 0 && first_report < 0 && cycle >= held_from + 2 && dut_ret_valid !== 4'b0000) begin
+          first_report = cycle;
+        end
+
+        // broadcasts of the two tags, and of the port once the survivor has gone
+        for (int p = 0; p < 4; p++) begin
+          if (dut_iss_wake_valid[p] === 1'b1 && dut_iss_wake_tag[8*p +: 8] === first_tag) begin
+            first_count++;
+            first_cycles = $sformatf("%s %0d", first_cycles, cycle);
+          end
+          if (dut_iss_wake_valid[p] === 1'b1 && dut_iss_wake_tag[8*p +: 8] === second_tag) begin
+            second_count++;
+            second_cycles = $sformatf("%s %0d", second_cycles, cycle);
+          end
+          if (dut_iss_wake_valid[p] === 1'b1 && dut_iss_wake_tag[8*p +: 8] === victim_tag && flush_cycle >= 0) begin
+            victim_count++;
+          end
+        end
+        if (uop_wake_cycle[at(survivor)] >= 0 && cycle > uop_wake_cycle[at(survivor)] + int'(hold) &&
+            dut_iss_wake_valid[port] === 1'b1) begin
+          port_count++;
+          if (port_first < 0) port_first = cycle;
+        end
+      end
+      wait_idle(600);
+
+      // the first result is granted in cycle grant, the second and the chain in the cycles after, and the port's
+      // slots stay claimed up to the chain's last, so the queue's head goes in the next slot
+      grant = uop_issue_cycle[at(first)] - 3;
+      slot = grant + 10;
+      claim_error = 0;
+      for (int k = 0; k < 7; k++) begin
+        if (uop_issue_cycle[at(claims[k])] != grant + 5 + k || uop_wake_cycle[at(claims[k])] != grant + 3 + k) begin
+          claim_error++;
+        end
+      end
+      if (hold) begin
+        $display("queue join hold port %0d: entry %0d granted in cycle %0d, queued alone from %0d; entry %0d joined behind it in %0d under a single-cycle claim",
+                 port, first_entry, grant, queued_from, second_entry, joined);
+        $display("queue join hold port %0d: entry %0d done at the head and held from %0d to %0d, broadcast in cycle%s, head past it in %0d, first lane in %0d, reported in %0d; entry %0d broadcast in cycle%s, reported in %0d",
+                 port, first_entry, held_from, held_to, first_cycles, head_moved, first_report, uop_report_cycle[at(first)],
+                 second_entry, second_cycles, uop_report_cycle[at(second)]);
+        if (grant < start || queued_from != grant + 3 || joined != grant + 4 || claim_error != 0 ||
+            uop_issue_cycle[at(second)] != grant + 4) begin
+          fail($sformatf("queue join hold port %0d: the second result did not join the queued first one as planned", port));
+        end
+        if (first_count != 1 || uop_wake_cycle[at(first)] != slot || second_count != 1 || uop_wake_cycle[at(second)] != slot + 1 ||
+            port_count != 0) begin
+          fail($sformatf("queue join hold port %0d: results broadcast in%s and%s, expected %0d and %0d, then %0d more on the port from %0d",
+                         port, first_cycles, second_cycles, slot, slot + 1, port_count, port_first));
+        end
+        if (held_from != grant + 5 || held_to != slot - 1 || head_moved != slot + 1 || first_report != slot + 2 ||
+            uop_report_cycle[at(first)] != slot + 2 || uop_report_cycle[at(second)] != slot + 3) begin
+          fail($sformatf("queue join hold port %0d: expected the hold from %0d to %0d, the head to move in %0d and the results reported in %0d and %0d",
+                         port, grant + 5, slot - 1, slot + 1, slot + 2, slot + 3));
+        end
+      end else begin
+        $display("queue join flush %0d port %0d: entries %0d and %0d queued at the flush of entry %0d in cycle %0d (first result granted in %0d, queued alone from %0d, joined in %0d)",
+                 variant, port, head_entry, behind_entry, uop_entry[at(middle)], flush_cycle, grant, queued_from, joined);
+        $display("queue join flush %0d port %0d: survivor entry %0d tag %h broadcast in cycle%s, expected %0d only; squashed entry %0d tag %h broadcast %0d times after the flush; port %0d broadcast %0d times after the survivor",
+                 variant, port, uop_entry[at(survivor)], uop_dst_tag[at(survivor)], first_older ? first_cycles : second_cycles,
+                 slot, uop_entry[at(victim)], victim_tag, victim_count, port, port_count);
+        if (grant < start || queued_from != grant + 3 || joined != grant + 4 || claim_error != 0 ||
+            flush_cycle != grant + 3 + delay || queue_depth != 2 || head_entry != first_entry || behind_entry != second_entry) begin
+          fail($sformatf("queue join flush %0d port %0d: the two results were not queued in order at the flush", variant, port));
+        end
+        if ((first_older ? first_count : second_count) != 1 || uop_wake_cycle[at(survivor)] != slot || victim_count != 0 ||
+            uop_state[at(victim)] != STATE_SQUASHED || port_count != 0) begin
+          fail($sformatf("queue join flush %0d port %0d: survivor broadcast in cycle %0d (expected %0d only), squashed result %0d times, then %0d more on the port from %0d",
+                         variant, port, uop_wake_cycle[at(survivor)], slot, victim_count, port_count, port_first));
+        end
+      end
+    end
+  endtask
+
   // latency classes on every port, displaced results from every entry, and dependents of each class
   task automatic test_latency();
     int displaced_before;
@@ -2680,6 +2912,7 @@ module iw_tb;
     latency_retire_held();
     latency_pileup();
     latency_queue_flush();
+    latency_queue_join();
     quiet_knobs();
     displaced_before = model.count_displaced;
     depth_two_before = model.count_queue_two;
