@@ -4,24 +4,32 @@ SHELL := /bin/bash
 include flow/flow.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all ci bench mutants coverage early reset-sim reset-sim-fault queue-bound queue-bound-fault bench-rule-fault
+
+.PHONY: all ci bench mutants coverage early reset-sim reset-sim-fault queue-bound queue-bound-fault bench-rule-fault macro-lib
 .PHONY: layout-image signoff signoff-run own-checks m7-check m7-check-fault vt-check vt-check-fault final-floorplan-check
 
 SIGNOFF := signoff run signoff/iw.toml -j 6
 
 all: place
 
+# the memories' timing view for sign-off, without their own power, which the power settings count instead
+MACRO_LIB := build/macro/fakeregfile_32x46.lib
+
+macro-lib: platform
+	@mkdir -p build/macro
+	$(PYTHON_EXE) scripts/macro_power_lib.py $(IW_PLATFORM)/lib/NLDM/fakeregfile_32x46.lib $(MACRO_LIB)
+
 # function checks on the sources
-bench:
+bench: macro-lib
 	$(SIGNOFF) --only lock,design,bench --out build/signoff-bench
 
-mutants:
+mutants: macro-lib
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff-mutants
 
-coverage:
+coverage: macro-lib
 	$(SIGNOFF) --only coverage --out build/signoff-coverage
 
-early: place
+early: place macro-lib
 	$(SIGNOFF) --early $(IW_RESULTS)/3_place.odb --out build/signoff-early
 
 # everything that runs on each landing
@@ -33,16 +41,18 @@ check-floorplan-fault: place
 signoff: final
 	$(MAKE) signoff-run own-checks
 
-signoff-run:
+signoff-run: macro-lib
 	$(SIGNOFF) --out build/signoff/iw
 
 FINAL_ODB = $(IW_RESULTS)/6_final.odb
 FINAL_GDS = $(IW_RESULTS)/6_final.gds
 
-own-checks: final-floorplan-check m7-check m7-check-fault vt-check vt-check-fault scan-sim scan-sim-fault reset-sim reset-sim-fault
+own-checks: final-floorplan-check m7-check m7-check-fault vt-check vt-check-fault scan-sim scan-sim-fault reset-sim reset-sim-fault \
+  m7-bus-timing m7-bus-timing-fault
 
 final-floorplan-check:
-	IW_ODB=$(FINAL_ODB) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+	IW_ODB=$(FINAL_ODB) IW_ROUTED=1 openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+	IW_ODB=$(IW_RESULTS)/3_place.odb openroad -exit -no_init -no_splash scripts/check_floorplan.tcl | grep utilization
 
 # no M7 shape of the routed block on or beside a reserved track
 m7-check:
@@ -54,6 +64,54 @@ m7-check-fault:
 	@if $(PYTHON_EXE) scripts/check_m7_reserve.py build/m7-check-fault/bad.gds iw; then \
 	  echo "m7-check-fault: a wire on a reserved track passed"; exit 1; fi
 	@echo "m7-check-fault: the check refused the wire on a reserved track"
+
+# setup at SS with the top's buses on every reserved M7 track, beside the same timing with the tracks empty
+.PHONY: m7-bus-timing m7-bus-timing-fault
+
+M7_BUS := build/m7bus
+M7_BUS_ODB = $(or $(IW_ODB),$(IW_RESULTS)/6_final.odb)
+M7_BUS_CASES := empty filled
+M7_BUS_FACTOR := 2
+M7_BUS_LIBS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT SLVT, \
+  $(wildcard $(IW_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+  $(wildcard $(IW_PLATFORM)/lib/NLDM/fakeregfile_32x46.lib)
+
+# two sessions of two threads side by side
+m7-bus-timing:
+	@test -f $(M7_BUS_ODB) || { echo "m7-bus-timing: no database $(M7_BUS_ODB)"; exit 1; }
+	@test $(words $(M7_BUS_LIBS)) -eq 11 || { echo "m7-bus-timing: $(words $(M7_BUS_LIBS)) of 11 SS Liberty files"; exit 1; }
+	@mkdir -p $(M7_BUS)
+	@rm -f $(foreach case,$(M7_BUS_CASES),$(M7_BUS)/$(case).log)
+	@status=0; pids=""; \
+	for case in $(M7_BUS_CASES); do \
+	  IW_ODB=$(M7_BUS_ODB) IW_M7_CASE=$$case IW_M7_OUT=$(M7_BUS) IW_SLOW_LIBS="$(M7_BUS_LIBS)" \
+	    IW_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules IW_BUS_COUPLING_FACTOR=$(M7_BUS_FACTOR) \
+	    PYTHON_EXE=$(PYTHON_EXE) openroad -exit -no_init -no_splash -threads 2 flow/m7_bus_timing.tcl \
+	    > $(M7_BUS)/$$case.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for case in $(M7_BUS_CASES); do \
+	  grep -h -E '^(m7 bus|Found .*unannotated)|^(\[ERROR|Error)' $(M7_BUS)/$$case.log || echo "$(M7_BUS)/$$case.log: no result"; \
+	done; \
+	exit $$status
+	@slack=$$(sed -nE 's/^m7 bus filled: worst setup slack (-?[0-9]+\.[0-9]) ps, total -?[0-9]+\.[0-9] ps at slow$$/\1/p' \
+	  $(M7_BUS)/filled.log); \
+	test -n "$$slack" || { echo "m7-bus-timing: no worst setup slack in $(M7_BUS)/filled.log"; exit 1; }; \
+	if awk -v slack=$$slack 'BEGIN { exit !(slack < 0) }'; then \
+	  echo "m7-bus-timing: FAIL filled-track worst setup slack $$slack ps"; exit 1; \
+	fi; \
+	echo "m7-bus-timing: PASS filled-track worst setup slack $$slack ps"
+
+# the bus coupling scaled by 200 in place of 2 must fail
+m7-bus-timing-fault:
+	@mkdir -p $(M7_BUS)/fault
+	@if $(MAKE) --no-print-directory m7-bus-timing M7_BUS=$(M7_BUS)/fault M7_BUS_CASES=filled M7_BUS_FACTOR=200 \
+	    > $(M7_BUS)/fault/check.log 2>&1; then \
+	  cat $(M7_BUS)/fault/check.log; echo "m7-bus-timing-fault: the check passed a coupling scaled by 200"; exit 1; \
+	fi
+	@grep -E '^m7 bus|^m7-bus-timing' $(M7_BUS)/fault/check.log
+	@grep -q '^m7-bus-timing: FAIL filled-track worst setup slack' $(M7_BUS)/fault/check.log
+	@echo "m7-bus-timing-fault: the check refused the coupling scaled by 200"
 
 vt-check:
 	openroad -python -exit scripts/check_vt_share.py $(FINAL_ODB)

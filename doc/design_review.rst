@@ -185,8 +185,12 @@ logic they exercise was not changed for them.
        fills them with buses beside the block's M7 wires, adding coupling that
        sign-off does not see.
      - moderate
-     - A setup run on parasitics extracted with wires on every reserved track
-       and the coupling to them counted twice.
+     - A setup run at SS on parasitics extracted with a minimum-width wire on
+       every reserved track, the coupling to them counted twice on late
+       delays and not at all on early ones. On the routed database of run 04
+       the worst setup slack went from 11.1 ps with the tracks empty to
+       10.8 ps with them filled. The delivered timing model is not built yet;
+       its setup data must come from the filled extraction.
      - ``make m7-bus-timing``
 
 The runs ``+test=workload`` and ``+test=dependent`` measure the throughput

@@ -28,7 +28,11 @@ Configuration
    * - Platform
      - the derived seven-layer technology LEF and the LVT and SLVT cell LEFs
    * - Memory
-     - ``fakeregfile_32x46``, modelled by ``model/fakeregfile_32x46.sv``
+     - ``fakeregfile_32x46``, modelled by ``model/fakeregfile_32x46.sv``. Its
+       timing view is a copy of the kit's Liberty without power groups
+       (``make macro-lib``), and each memory counts 3 mW through
+       ``power.macro_mw``, the specification's figure. The kit's view charges
+       1.3 pJ at each clock edge, 7.5 mW a memory in the workload
    * - Inserted logic
      - scan flops and chains, compared with ``scan_en`` held at 0
    * - Crossings
@@ -73,6 +77,27 @@ these scripts fails when it cannot read its input, and each has a bad input in
    * - No control output unknown after reset, in four-state simulation
      - ``make reset-sim``
      - the issue valids without reset (``make reset-sim-fault``)
+   * - Setup at SS with the top's buses on the reserved M7 tracks
+     - ``make m7-bus-timing``
+     - the bus coupling scaled by 200 (``make m7-bus-timing-fault``)
+   * - Displaced-result queue deep enough for every grant sequence
+     - ``make queue-bound``
+     - a one-entry queue (``make queue-bound-fault``)
+   * - The bench's check of the sender rule for disabled ports
+     - ``make bench-rule-fault``
+     - a valid micro-op in a disabled port's slot, which must fail the run
+
+The M7 bus check (``flow/m7_bus_timing.tcl``) adds one minimum-width wire on
+every reserved M7 track over the block's full height, extracts with OpenRCX
+and times mode ``func`` at SS. OpenSTA grounds coupling capacitance, so
+``scripts/m7_bus_spef.py`` counts the coupling to the bus wires twice in the
+SPEF read for late delays, for a neighbour switching the other way, and not
+at all in the one read for early delays, so that a capture clock gains
+nothing from it. This is a static bound with no timing windows and no noise.
+The same timing with the tracks empty runs beside it. Both extractions keep
+couplings down to 0.0001 fF, because the default threshold grounds enough
+small couplings to move the worst slack by 3 ps. Hold and mode ``shift`` are
+not checked with the buses.
 
 RTL freeze
 ----------

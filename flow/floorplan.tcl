@@ -51,8 +51,15 @@ set a $aspect
 set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
 set c [expr {4.0 * $margin * $margin - $core_area}]
 set height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set core_rows [expr {round(($height - 2.0 * $margin) / $row_height)}]
-set core_sites [expr {round(($aspect * $height - 2.0 * $margin) / $site_width)}]
+puts [format "floorplan: 48%% of the present cells would give a die of %.3f x %.3f um" \
+  [expr {$aspect * $height}] $height]
+
+# The outline was fixed at the RTL freeze from the cells of that netlist, so later RTL changes move the
+# starting utilization and not the die.
+set frozen_width 155.196
+set frozen_height 110.970
+set core_rows [expr {round(($frozen_height - 2.0 * $margin) / $row_height)}]
+set core_sites [expr {round(($frozen_width - 2.0 * $margin) / $site_width)}]
 set core_height [expr {$core_rows * $row_height}]
 set core_width [expr {$core_sites * $site_width}]
 set die_width [expr {$core_width + 2.0 * $margin}]

@@ -23,6 +23,22 @@ styles = [
     ("40/251", "#862e9c", "#862e9c", 1),
     ("50/251", "#862e9c", "#862e9c", 1),
 ]
+
+# a routed GDS: signal and supply metal from M2 up, the top layers last
+try:
+    routed = routed == "1"
+except NameError:
+    routed = False
+if routed:
+    view.set_config("cell-box-visible", "false")
+    view.set_config("text-visible", "false")
+    styles = [
+        ("30/0", "#a5d8ff", "#a5d8ff", 1),
+        ("40/0", "#ffa8a8", "#ffa8a8", 1),
+        ("50/0", "#4dabf7", "#4dabf7", 1),
+        ("60/0", "#51cf66", "#51cf66", 1),
+        ("70/0", "#f08c00", "#f08c00", 1),
+    ]
 for source, frame, fill, width in styles:
     node = pya.LayerProperties()
     node.source = source + "@" + str(index + 1)

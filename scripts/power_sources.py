@@ -38,6 +38,8 @@ def main():
     for name, points in sorted(sources.items()):
         entries = ", ".join(f'["M7", {x:.3f}, {y:.3f}]' for x, y in points)
         lines.append(f"sources.{name} = [{entries}]")
+    # the specification's figure for each memory, whose own Liberty power the copy under build/macro leaves out
+    lines.append("macro_mw.fakeregfile_32x46 = 3.0")
     with open(sys.argv[2], "w") as out:
         out.write("\n".join(lines) + "\n")
     for name, points in sorted(sources.items()):

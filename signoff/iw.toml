@@ -1,14 +1,16 @@
 include = ["signoff/iw.limits.toml", "signoff/iw.power.toml"]
 design = "design.json"
 
-# another database for a first look at the layout checks: -D odb=PATH
+# another run's files by -D NAME=PATH
 [vars]
+synth = "build/flow/results/asap7/iw/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/iw/base/6_final.odb"
+gds = "build/flow/results/asap7/iw/base/6_final.gds"
 
 [files]
-synth = "build/flow/results/asap7/iw/base/1_2_yosys.v"
+synth = "$synth"
 odb = "$odb"
-gds = "build/flow/results/asap7/iw/base/6_final.gds"
+gds = "$gds"
 
 # the seven-layer technology that the flow derives from the kit at build time
 [platform]
@@ -36,6 +38,7 @@ uncertainty_ns = [0.010, 0.040]
 [[macro]]
 name = "fakeregfile_32x46"
 lef = "build/platform/asap7_7m/lef/fakeregfile_32x46.lef"
+lib = { typical = "build/macro/fakeregfile_32x46.lib" }
 model = ["model/fakeregfile_32x46.sv"]
 
 [[inserted]]
@@ -55,3 +58,8 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "asynchronous reset from outside the block, released through a two-flop synchroniser"
+
+[[allow]]
+what = "constant_output"
+names = ["iss_entry[0]", "iss_entry[1]", "iss_entry[7]", "iss_entry[8]", "iss_entry[14]", "iss_entry[15]", "iss_entry[21]", "iss_entry[22]"]
+reason = "entries go to ports by index modulo four, so bits 1:0 of iss_entry on port p always equal p"

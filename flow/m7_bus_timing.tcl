@@ -1,0 +1,138 @@
+set case $::env(IW_M7_CASE)
+if {$case ni {empty filled}} {
+  error "m7 bus: IW_M7_CASE is $case, not empty or filled"
+}
+set out [file normalize $::env(IW_M7_OUT)]
+file mkdir $out
+
+# slow corner
+suppress_message STA 1212
+foreach lib $::env(IW_SLOW_LIBS) {
+  read_liberty $lib
+}
+if {![file exists $::env(IW_ODB)]} {
+  error "m7 bus: no database $::env(IW_ODB)"
+}
+read_db $::env(IW_ODB)
+
+# reserved M7 tracks
+set block [ord::get_db_block]
+set m7 [[[ord::get_db] getTech] findLayer M7]
+set grid [$block findTrackGrid $m7]
+if {$grid eq "NULL" || [$grid getNumGridPatternsX] != 1} {
+  error "m7 bus: expected one vertical M7 track pattern"
+}
+lassign [$grid getGridPatternX 0] origin count step
+set die [$block getDieArea]
+if {$origin - [$die xMin] >= $step} {
+  error "m7 bus: the first M7 track is not the one nearest the die origin"
+}
+
+# block nets on M7 tracks
+# Every free track lies beside a reserved one.
+set on_track {}
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode != $odb::dbWireDecoder_POINT || [$decoder getLayer] ne $m7} {
+      continue
+    }
+    set offset [expr {[lindex [$decoder getPoint] 0] - $origin}]
+    if {$offset % $step == 0 && ($offset / $step) % 3 != 0} {
+      lappend on_track [$net getName]
+      break
+    }
+  }
+}
+puts "m7 bus $case: [llength $on_track] block nets with M7 wire beside a reserved track"
+
+# top buses
+# Each bus is a minimum-width wire on an ordinary signal net. OpenRCX treats a special net as ground context and
+# writes no coupling to it.
+if {$case eq "filled"} {
+  set encoder [odb::dbWireEncoder]
+  set half [expr {[$m7 getWidth] / 2}]
+  set buses 0
+  for {set index 0} {$index < $count} {incr index 3} {
+    set x [expr {$origin + $index * $step}]
+    set net [odb::dbNet_create $block top_bus_$index]
+    $encoder begin [odb::dbWire_create $net]
+    $encoder newPath $m7 ROUTED
+    $encoder addPoint $x [expr {[$die yMin] + $half}]
+    $encoder addPoint $x [expr {[$die yMax] - $half}]
+    $encoder end
+    incr buses
+  }
+  if {$buses == 0} {
+    error "m7 bus: no bus wire added"
+  }
+  set length [expr {double([$die yMax] - [$die yMin]) / [$block getDbUnitsPerMicron]}]
+  puts "m7 bus $case: $buses bus wires of $length um on M7"
+}
+
+# extraction
+# Coupling down to 0.1 aF is kept, so that every M6 wire crossing under a bus keeps its share as coupling. The worst
+# slack no longer moved below that threshold. The bus nets have no pins, which OpenRCX warns about once for each.
+suppress_message RCX 114
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(IW_RCX_RULES) -max_res 0 -coupling_threshold 0.0001
+set spef $out/$case.spef
+file delete $spef $out/filled_late.spef $out/filled_early.spef
+write_spef $spef
+if {![file exists $spef]} {
+  error "m7 bus: extraction wrote no $spef"
+}
+
+# switching neighbour
+# A bus switching against the block net doubles the charge moved through their coupling, so late delays count that
+# coupling twice (Miller factor 2). A bus switching with the net moves none, so early delays, which time the
+# capturing clock, count it as zero.
+if {$case eq "filled"} {
+  set factor [expr {[info exists ::env(IW_BUS_COUPLING_FACTOR)] ? $::env(IW_BUS_COUPLING_FACTOR) : 2}]
+  puts [exec $::env(PYTHON_EXE) $::env(IW_ROOT)/scripts/m7_bus_spef.py $spef $out/filled_late.spef $factor]
+  puts [exec $::env(PYTHON_EXE) $::env(IW_ROOT)/scripts/m7_bus_spef.py $spef $out/filled_early.spef 0]
+}
+
+# func at the slow corner
+set ::clock_tree_built 1
+cd $::env(IW_ROOT)
+read_sdc constraints/iw_func.sdc
+set_propagated_clock [all_clocks]
+if {$case eq "filled"} {
+  read_spef -max $out/filled_late.spef
+  read_spef -min $out/filled_early.spef
+} else {
+  read_spef $spef
+}
+report_parasitic_annotation
+
+set worst [sta::worst_slack_cmd max]
+set total [sta::total_negative_slack_cmd max]
+puts [format "m7 bus %s: worst setup slack %.1f ps, total %.1f ps at slow" $case \
+  [sta::time_sta_ui $worst] [sta::time_sta_ui $total]]
+
+set rank 0
+foreach path [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
+  if {[incr rank] > 10} {
+    break
+  }
+  puts [format "m7 bus %s: path %d slack %.1f ps at %s" $case $rank \
+    [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
+
+# paths through the nets beside a bus
+set slacks {}
+foreach name $on_track {
+  foreach pin [get_pins -of_objects [sta::find_net $name]] {
+    lappend slacks [get_property $pin slack_max]
+  }
+}
+if {[llength $slacks]} {
+  puts [format "m7 bus %s: worst setup slack %.1f ps through the %d nets with M7 wire" $case \
+    [tcl::mathfunc::min {*}$slacks] [llength $on_track]]
+}
