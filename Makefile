@@ -172,7 +172,8 @@ reset-sim-fault:
 	@if grep -q '^RESET SIM PASS' build/reset-sim-fault/sim.log; then echo "reset-sim-fault: an unreset valid passed"; exit 1; fi
 	@echo "reset-sim-fault: the simulation refused the unreset valid"
 
-# the layout picture of the README, from the placed design until a routed one exists
+# the layout picture of the README, from the routed GDS
 layout-image:
-	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/place_image.py -rd def_path=$(IW_WORK)/place.def \
-	  -rd lyt=$(IW_PLATFORM)/KLayout/asap7.lyt -rd png=runs/iw_layout.png -rd image_width=900 -rd image_height=650
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/place_image.py -rd def_path=$(FINAL_GDS) \
+	  -rd lyt=$(IW_PLATFORM)/KLayout/asap7.lyt -rd png=runs/iw_layout.png -rd image_width=900 -rd image_height=650 \
+	  -rd routed=1

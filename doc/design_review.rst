@@ -187,9 +187,9 @@ logic they exercise was not changed for them.
      - moderate
      - A setup run at SS on parasitics extracted with a minimum-width wire on
        every reserved track, the coupling to them counted twice on late
-       delays and not at all on early ones. On the routed database of run 04
-       the worst setup slack went from 11.1 ps with the tracks empty to
-       10.8 ps with them filled. The delivered timing model is not built yet;
+       delays and not at all on early ones. With the tracks filled the worst
+       setup slack at SS went from 11.1 to 10.8 ps in run 04 and from 17.1 to
+       5.3 ps in run 05, where the nets with M7 wire lost 17 ps. The delivered timing model is not built yet;
        its setup data must come from the filled extraction.
      - ``make m7-bus-timing``
 

@@ -33,7 +33,7 @@ the release are given in "Interface of the instruction window", section
    * - ``rst_n`` falling to the four valid outputs low, SS
      - bounded at 1,250 ps by the constraints; not yet measured on a routed database
    * - Clock insertion delay to the registers, SS and FF
-     - 288 ps and 156 ps mean after the clock tree of run 02, not yet routed
+     - 264 ps and 170 ps mean at the registers, routed (run 05)
 
 Port budgets
 ------------

@@ -99,5 +99,27 @@ record of each run that decided something sits beside this table.
      - 8,580 (52%)
      - ``03-spread-placement.rst``
 
+   * - 04
+     - 05e6947
+     - detailed route, GDS, whole sign-off
+     - +6.1
+     - 0
+     - -5.3
+     - 0
+     - 0 (router and deck)
+     - 8,580 (52%)
+     - ``04-first-signoff.rst``
+   * - 05
+     - 1234629
+     - detailed route, GDS, whole sign-off
+     - +20.1
+     - 0
+     - -4.2
+     - 0
+     - 0 (router and deck)
+     - 8,630 (51%)
+     - ``05-displacement-queue.rst``
+
 Cell area from the clock tree on is the flow's design area, memories included.
+From run 04 on, slack is the sign-off command's, with extracted parasitics.
 The layout picture ``iw_layout.png`` is written by ``make layout-image``.

@@ -46,6 +46,12 @@ report "outline aspect" [expr {abs($aspect / $aspect_target - 1.0) <= $aspect_to
   [format "die %.3f x %.3f um, %.4f:1 (target %.1f:1 within %.0f%%)" [um [$die dx]] [um [$die dy]] $aspect \
     $aspect_target [expr {100 * $aspect_tolerance}]]
 
+# the outline fixed at the RTL freeze
+set frozen_die {155.196 110.970}
+report "frozen outline" [expr {abs([um [$die dx]] - [lindex $frozen_die 0]) < 0.0005 \
+    && abs([um [$die dy]] - [lindex $frozen_die 1]) < 0.0005}] \
+  [format "die %.3f x %.3f um (frozen %.3f x %.3f um)" [um [$die dx]] [um [$die dy]] {*}$frozen_die]
+
 # utilization: standard cells without taps, fill and decaps, plus macros, over the core
 set cell_area 0.0
 set macro_area 0.0

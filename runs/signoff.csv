@@ -1,0 +1,20 @@
+name,figure,value
+iw,bench_cycles,1022
+iw,bench_dependent_issue_gap,1
+iw,bench_dispatch_per_cycle,4
+iw,bench_issue_per_cycle,3.995
+iw,bench_retire_per_cycle,3.993
+iw,bench_wakeup_to_payload_cycles,4
+iw,cell_area_um2,7733.99
+iw,core_area_um2,16758
+iw,die_area_um2,17330.1
+iw,excepted_endpoints,60
+iw,exceptions,8
+iw,hold_slack_ns,-0.004203
+iw,max_delays_ns,18
+iw,period_ns,1.25
+iw,power_mw,46.361
+iw,setup_slack_ns,0.020067
+iw,synth_cells,51687
+iw,timed_endpoints,25796
+iw,wire_length_um,418109
