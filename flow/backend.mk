@@ -14,6 +14,10 @@ export IW_SDC_FILE = $(IW_FLOW_SDC)
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 5
 
+# Transitions were repaired to the Liberty limit on estimated wires, and the routed scan-enable branch of one row
+# reached 363 ps against 320 ps, so repair aims 20% below the limit.
+export SLEW_MARGIN = 20
+
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(IW_ROOT)/flow/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(IW_ROOT)/flow/stage_report.tcl

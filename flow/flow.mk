@@ -64,12 +64,14 @@ platform:
 flow-sdc:
 	@test -n "$(IW_VERILOG_FILES)" || { echo "no design files: $(IW_DESIGN_JSON) is missing or has no \"files\""; exit 1; }
 	@mkdir -p $(IW_WORK)
-	@printf 'source %s\n%s\n' $(IW_ROOT)/constraints/iw_func.sdc 'unset_case_analysis [get_ports scan_en]' > $(IW_FLOW_SDC).new
+	@printf 'source %s\n%s\nsource %s\n' $(IW_ROOT)/constraints/iw_func.sdc 'unset_case_analysis [get_ports scan_en]' \
+	  $(IW_ROOT)/flow/flow_margins.sdc > $(IW_FLOW_SDC).new
 	@cmp -s $(IW_FLOW_SDC).new $(IW_FLOW_SDC) || mv $(IW_FLOW_SDC).new $(IW_FLOW_SDC)
 	@rm -f $(IW_FLOW_SDC).new
 
 # stages follow the derived platform's content, not the script that writes it
 SYNTH_INPUTS = $(IW_VERILOG_FILES) $(IW_DESIGN_JSON) $(IW_ROOT)/constraints/iw_func.sdc $(IW_FLOW_SDC) \
+  $(IW_ROOT)/flow/flow_margins.sdc \
   $(IW_PLATFORM)/lef/asap7_tech_1x_201209.lef
 
 synth: platform flow-sdc

@@ -52,10 +52,13 @@ Causes of the remaining misses
   memory clock buffer drives two 25 fF clock pins and puts the memory's
   capture edge about 60 ps after the launching flops at FF, against a 50 ps
   hold time in the memory's view, and the flow's hold repair works on
-  estimated wires. Leaving a few picoseconds more hold margin on the memory
-  inputs at the route stage is the next step.
+  estimated wires. The flow now gives the memory clock pins 15 ps more hold
+  uncertainty than sign-off (``flow/flow_margins.sdc``), which has not been
+  through a run yet.
 - Transition: the scan-enable branch that reaches row 10's source-tag flops
   was repaired against estimated wires and comes out 13% slow once routed.
+  The flow now repairs transitions to 20% below the limit (``SLEW_MARGIN``),
+  not yet run.
 - The clock pin slew passes in this run (55.8 ps at TT) without a repair.
   The row 4 and row 7 leaves that missed in run 04 were built differently by
   the new placement, so the margin is thin and not designed in.
