@@ -119,6 +119,16 @@ record of each run that decided something sits beside this table.
      - 0 (router and deck)
      - 8,630 (51%)
      - ``05-displacement-queue.rst``
+   * - 06
+     - 42448a3
+     - global route; detailed route stopped at the session end
+     - -17.6 (flow's constraints, ``scan_en`` free)
+     - not reported
+     - +5.0
+     - 0
+     - 5,131 after pass 1
+     - 56,079 instances
+     - ``06-frozen-outline.rst``
 
 Cell area from the clock tree on is the flow's design area, memories included.
 From run 04 on, slack is the sign-off command's, with extracted parasitics.
