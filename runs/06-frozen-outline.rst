@@ -35,6 +35,7 @@ Detailed route was converging as in run 05 when the session ended::
 
    [INFO DRT-0199]   Number of violations = 22596.
    [INFO DRT-0199]   Number of violations = 5131.
+   [INFO DRT-0199]   Number of violations = 4610.
 
 Nothing of this run was signed off. The next run repeats it from the same
 commit.

@@ -126,7 +126,7 @@ record of each run that decided something sits beside this table.
      - not reported
      - +5.0
      - 0
-     - 5,131 after pass 1
+     - 4,610 after pass 2
      - 56,079 instances
      - ``06-frozen-outline.rst``
 
