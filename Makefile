@@ -50,9 +50,9 @@ FINAL_GDS = $(IW_RESULTS)/6_final.gds
 own-checks: final-floorplan-check m7-check m7-check-fault vt-check vt-check-fault scan-sim scan-sim-fault reset-sim reset-sim-fault \
   m7-bus-timing m7-bus-timing-fault
 
-final-floorplan-check:
+# the starting utilization is judged by the check of the placed database
+final-floorplan-check: check-floorplan
 	IW_ODB=$(FINAL_ODB) IW_ROUTED=1 openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
-	IW_ODB=$(IW_RESULTS)/3_place.odb openroad -exit -no_init -no_splash scripts/check_floorplan.tcl | grep utilization
 
 # no M7 shape of the routed block on or beside a reserved track
 m7-check:
