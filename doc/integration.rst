@@ -368,9 +368,10 @@ The top continues every strap beyond the north and south edges at the same x.
    * - Share of the M7 tracks
      - 456 of 2,425 (18.8%)
 
-Inside the block, M5 straps of 0.504 um and M6 straps of 0.288 um, a pair
-every 5.4 um on each layer, carry the current from M7 down to the rows. They
-lie under the abstract's M1 to M6 obstruction and need nothing from the top.
+Inside the block, M5 straps of 0.792 um and M6 straps of 0.288 um, a pair
+every 5.4 um on each layer, carry the current from M7 down to the rows, and
+M5 straps of 0.312 um, a pair every 1.2 um, cross each memory. They lie under
+the abstract's M1 to M6 obstruction and need nothing from the top.
 
 The static drop is analysed with supply entering at the north and south ends
 of the straps only, at the typical corner's supply of 0.7 V, with each memory

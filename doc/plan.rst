@@ -600,9 +600,14 @@ beyond the north and south edges.
      -
    * - M5
      - Vertical VDD and VSS straps
-     - 0.504
+     - 0.792
      - 5.4 a pair
-     - 21.8% of the width
+     - 32.5% of the width
+   * - M5 over memories
+     - Vertical VDD and VSS straps across the memory's M4 supply stripes
+     - 0.312
+     - 1.2 a pair
+     - 52% of the memory's width
    * - M6
      - Horizontal VDD and VSS straps
      - 0.288
@@ -616,16 +621,27 @@ beyond the north and south edges.
 
 The drop is set by the vertical conductors, since every cell's current runs
 north or south to the strap ends. M5 and M7 have nearly the same sheet
-resistance, so their widths add. Run 05 had 0.312 um of M5 and seven one-track
-M7 straps (0.224 um) for each rail in every 5.4 um, and dropped 20.8 mV (2.97%).
-The M5 straps are now 0.504 um, a width-table step, and the M7 pairs stand
-alternately three and four triples apart, which takes 4 of every 21 tracks.
-Each rail then has 0.504 + 0.257 = 0.761 um of vertical metal in every 5.4 um,
-1.42 times as much, for an estimated drop of 14.6 mV (2.1%). The M5 straps take
-21.8% of M5, against 14.7% before, and M7 leaves signals 47.6% of its tracks.
-The straps cross every memory's M4 supply stripes, which stay horizontal
-because the memories are only placed in R0 or MY. The M6 to M7 vias get their
-own cut pitch to keep the deck's via spacing.
+resistance, so their widths add. With M5 straps of 0.504 um, each rail had
+0.504 + 0.257 = 0.761 um of vertical metal in every 5.4 um. The estimate from
+that width alone was 14.6 mV, and run 08 dropped 19.5 mV among the cells at the
+middle of the die and 21.4 mV (3.06%) in the record memory at the west edge.
+
+The M5 straps are now 0.792 um, the next width-table steps up, which gives each
+rail 1.049 um in every 5.4 um, 1.38 times as much. Scaled from run 08, the
+middle of the die drops about 14 mV. The core's straps stop at the memories'
+halo, so over a memory only the macro grid's M5 straps and the M7 straps carry
+its 3 mW to the edge. Their M5 straps went from 0.12 um to 0.312 um, 2.6 times
+the metal, because the west record memory has no neighbour on one side to share
+the current with.
+
+The straps take 32.5% of M5, against 21.8% at 0.504 um. Run 08 used 36.6% of
+the rest of M5 for signals at global route. The M2 to M5 via stacks are held to
+four cuts a level. A rail's share of the current at one strap is about 12 uA, so
+four cuts carry it, and stacks as wide as the strap would put an M3 pad under the
+whole strap at every rail, closing those M3 tracks to signals. The straps cross
+every memory's M4 supply stripes, which stay horizontal because the memories are
+only placed in R0 or MY. The M6 to M7 vias get their own cut pitch to keep the
+deck's via spacing.
 
 The static IR analysis takes its sources at the north and south ends of every
 M7 strap and nowhere else. The limit is 3% on each of VDD and VSS, which is

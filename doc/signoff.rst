@@ -119,15 +119,29 @@ ECO stage
 (``flow/eco.tcl``), and sign-off reads its database. It reads the parasitics
 of the routed database from extractions made in sessions of their own: setup
 at SS with the top's buses on every reserved M7 track (the late view of the
-M7 bus check), hold with the tracks empty. It repairs transitions, then hold
-with 5 ps of margin, then setup, with pin swapping, gate cloning and buffer
-removal off so that every change is a new or resized cell. Unchanged cells are
-locked while the new ones are legalised. Only the nets whose pins changed or
-moved lose their wires and are routed again, and every net that keeps its
-wires loses its global-route guides, since the detailed router routes again
-each net that has guides. The stage writes ``6_1_fill.odb`` of the flow
-variant ``eco``, whose final report and GDS steps then run as for the base
-variant. It runs at the flow's fixed eight threads, so it repeats exactly.
+M7 bus check), hold with the tracks empty. The memories' clock pins go back to
+the constraints' 10 ps of hold uncertainty, since the flow's extra 15 ps is
+meant for estimated wires. The stage repairs transitions, then hold with 2 ps
+of margin, then setup with 5 ps, with pin swapping, gate cloning and buffer
+removal off so that every change is a new or resized cell. The hold margin is
+small because this view reads hold about 3 ps worse than sign-off at the same
+endpoint (run 08: -3.3 against -0.5 ps).
+
+A cell swapped to another threshold voltage keeps its outline and pin shapes,
+so it keeps its wires. Unchanged cells are locked while the new and resized
+ones are legalised. Only the nets whose pins changed or moved lose their wires
+and are routed again. The detailed router routes again each net that has
+global-route guides, so every net that keeps its wires loses its guides. A
+net without guides cannot be moved either, so the route runs in rounds of
+eight passes. After each round, every signal net in a violation loses its
+wires and gets its guides back. The stage stops with an error after four
+rounds with violations left. A new cell can take the only access point of a
+neighbour's pin, and the router then stops on that pin (DRT-1231), so that
+pin's net is treated the same way and the round starts again.
+
+The stage writes ``6_1_fill.odb`` of the flow variant ``eco``, whose final
+report and GDS steps then run as for the base variant. It runs at the flow's
+fixed eight threads, so it repeats exactly.
 
 RTL freeze
 ----------

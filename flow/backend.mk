@@ -13,9 +13,10 @@ export IW_SDC_FILE = $(IW_FLOW_SDC)
 
 # timing repair, margins in ps
 # The hold margin sits on top of the constraints' 10 ps hold uncertainty. At 15 ps it doubled the hold buffers,
-# most of them on scan hops between leaves.
+# most of them on scan hops between leaves. At 5 ps, hold at FF went from +5.0 ps at global route to -0.5 ps after
+# extraction (run 08), so the margin covers that step with 4 ps to spare.
 export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(IW_ROOT)/flow/global_route.tcl

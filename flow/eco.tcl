@@ -42,101 +42,192 @@ if {![grt::have_routes]} {
 }
 global_route -start_incremental
 
-# transitions first, then hold with a small margin, then setup
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
-repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+# The flow gives the memories' clock pins 15 ps more hold uncertainty for repair on estimated wires. Here the wires
+# are extracted, so those pins go back to the constraints' 10 ps.
+set_clock_uncertainty -hold 10 [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_32x46" *] \
+  -filter "name == wclk || name == rclk"]
 
-# new and resized cells legalised around the locked rest
-set changed {}
+# transitions first, then hold, then setup
+# The hold margin is small because this view reads hold about 3 ps worse than sign-off (run 08: -3.3 against -0.5 ps).
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin 2 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+eco_report after
+
+# A cell swapped to another threshold voltage keeps its outline and pin shapes, so its wires stay.
+proc same_footprint {old new} {
+  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    return 0
+  }
+  foreach mterm [$old getMTerms] {
+    set other [$new findMTerm [$mterm getName]]
+    if {$other eq "NULL"} {
+      return 0
+    }
+    set shapes [lmap pin [$mterm getMPins] {lmap box [$pin getGeometry] {
+      list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]}}]
+    set other_shapes [lmap pin [$other getMPins] {lmap box [$pin getGeometry] {
+      list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]}}]
+    if {$shapes ne $other_shapes} {
+      return 0
+    }
+  }
+  return [expr {[llength [$old getMTerms]] == [llength [$new getMTerms]]}]
+}
+
+set db [ord::get_db]
+set new_cells {}
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] in {FIRM FIXED COVER}} {
     continue
   }
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-    $inst setPlacementStatus PLACED
-  } else {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    $inst setPlacementStatus [lindex [dict get $before $name] 2]
-  }
-}
-puts "eco: [llength $changed] new or resized cells"
-
-# wires of the nets whose pins changed or moved, and the bins around those cells
-set bin_x [expr {2 * $dbu}]
-set bin_y [[[lindex [$block getRows] 0] getSite] getHeight]
-set touched {}
-set changed_bins {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master location
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
-      continue
-    }
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-  set box [$inst getBBox]
-  for {set column [expr {[$box xMin] / $bin_x - 1}]} {$column <= [$box xMax] / $bin_x + 1} {incr column} {
-    for {set row [expr {[$box yMin] / $bin_y - 1}]} {$row <= [$box yMax] / $bin_y} {incr row} {
-      dict set changed_bins $column,$row 1
+  if {![dict exists $before $name]} {
+    lappend new_cells $inst
+  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    if {[same_footprint [$db findMaster [lindex [dict get $before $name] 0]] [$inst getMaster]]} {
+      incr swapped
+    } else {
+      lappend new_cells $inst
     }
   }
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [dict size $touched] nets to route again"
+puts "eco: $swapped threshold swaps in place, [llength $new_cells] new or resized cells"
 
-global_route -end_incremental -allow_congestion
-
-# cells beside a new or resized one
-# A new cell can take the only access point of a neighbour's pin, and the detailed router then stops on that pin
-# (DRT-1231) although its net was not touched. The nets of every cell within a bin of a changed cell lose their
-# wires too, and are routed again along the guides of global route that they keep.
-set neighbours 0
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {![dict exists $changed_bins [expr {[$box xMin] / $bin_x}],[expr {[$box yMin] / $bin_y}]]} {
-    continue
+if {[llength $new_cells]} {
+  # new and resized cells legalised around the locked rest
+  set movable [dict create]
+  foreach inst $new_cells {
+    dict set movable [$inst getName] 1
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM FIXED COVER}} {
+      $inst setPlacementStatus [expr {[dict exists $movable [$inst getName]] ? "PLACED" : "LOCKED"}]
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      $inst setPlacementStatus [lindex [dict get $before $name] 2]
+    }
+  }
+
+  # wires of the nets whose pins changed or moved
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master location
+      if {$location eq [$inst getLocation] && ($master eq [[$inst getMaster] getName]
+          || [same_footprint [$db findMaster $master] [$inst getMaster]])} {
+        continue
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      incr neighbours
+    }
+  }
+  puts "eco: [dict size $touched] nets to route again"
+  global_route -end_incremental -allow_congestion
+
+  proc route_again {net guides} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {![llength [$net getGuides]] && [dict exists $guides [$net getName]]} {
+      foreach guide [dict get $guides [$net getName]] {
+        odb::dbGuide_create $net {*}$guide
+      }
+    }
+  }
+
+  # The router cannot move a wire whose net has no guides, so a new net whose guides are full of kept wires is
+  # routed through them as a short (run 08: 379 violations on 249 nets, the same from the 5th pass to the 64th).
+  # After each round the nets of the violations lose their wires and get their guides back, and the router starts
+  # again. A new cell can also take the only access point of an untouched neighbour's pin, and the router then stops
+  # on that pin (DRT-1231). That net is treated the same way.
+  set drc_report $eco_dir/eco_route_drc.rpt
+  set guides [dict create]
+  for {set round 1} {1} {incr round} {
+    # The detailed router routes again every net that has guides, on top of its old wires. The database keeps the
+    # guides of global route for every net, so each net that has its wires drops them here.
+    set kept 0
+    foreach net [$block getNets] {
+      if {[$net getWire] eq "NULL"} {
+        continue
+      }
+      incr kept
+      if {[llength [$net getGuides]]} {
+        if {![dict exists $guides [$net getName]]} {
+          dict set guides [$net getName] [lmap guide [$net getGuides] {
+            list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]}]
+        }
+        $net clearGuides
+      }
+    }
+    puts "eco: round $round, $kept nets keep their wires"
+
+    for {set attempt 1} {1} {incr attempt} {
+      file delete $drc_report
+      utl::teeStringBegin
+      set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1} message]
+      set output [utl::teeStringEnd]
+      if {!$failed} {
+        break
+      }
+      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+      if {$attempt > 8 || ![llength $pins]} {
+        error "eco: detailed route failed in round $round, attempt $attempt: $message"
+      }
+      foreach {line pin} $pins {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+          error "eco: DRT-1231 on $pin, which has no net"
+        }
+        puts "eco: round $round attempt $attempt stopped at $pin, routing [$net getName] again"
+        route_again $net $guides
+      }
+    }
+
+    if {![file exists $drc_report]} {
+      error "eco: the detailed router wrote no $drc_report in round $round"
+    }
+    set file [open $drc_report]
+    set violations [read $file]
+    close $file
+    set nets [dict create]
+    foreach {match name} [regexp -all -inline {net:(\S+)} $violations] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: violation on $name, which is not a net"
+      }
+      if {[$net getSigType] ni {POWER GROUND}} {
+        dict set nets $name $net
+      }
+    }
+    set count [regexp -all {violation type:} $violations]
+    puts "eco: round $round left $count violations on [dict size $nets] signal nets"
+    if {$count == 0} {
+      break
+    }
+    if {$round >= 4 || ![dict size $nets]} {
+      error "eco: $count routing violations after round $round"
+    }
+    dict for {name net} $nets {
+      route_again $net $guides
     }
   }
 }
-puts "eco: $neighbours nets of neighbouring cells to route again"
-
-# The detailed router routes again every net that has guides, on top of its old wires. The database keeps the
-# guides of global route for every net, so each net that still has its wires drops them here, and only the nets
-# above are routed.
-set kept 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    $net clearGuides
-    incr kept
-  }
-}
-puts "eco: $kept nets keep their wires"
-detailed_route -output_drc $eco_dir/eco_route_drc.rpt -verbose 1
 
 filler_placement $::env(FILL_CELLS)
 global_connect

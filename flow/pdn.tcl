@@ -30,21 +30,25 @@ define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # M5 carries more of the vertical supply current than the one-track M7 straps, so its straps are wide
-add_pdn_stripe -grid core -layer M5 -width 0.504 -spacing 0.168 -pitch 5.4 -offset 0.3 -snap_to_grid
+add_pdn_stripe -grid core -layer M5 -width 0.792 -spacing 0.168 -pitch 5.4 -offset 0.3 -snap_to_grid
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -snap_to_grid
 foreach offset [list $m7_offset $m7_second_offset] {
   add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $offset \
     -starts_with POWER -extend_to_boundary
 }
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# A rail's share of the current at one strap is about 12 uA, so four cuts a level carry it. Stacks as wide as the
+# strap would put M3 pads under the whole strap at every rail and close those M3 tracks to signals.
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 4
 add_pdn_connect -grid core -layers {M5 M6}
 # pdngen packs V6 cuts 34 nm apart, under the deck's 45 nm
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # memory macros: M5 straps across their horizontal M4 supply stripes, tied up to the core's M6
+# The core's M5 straps stop at the memories, so over a memory these straps and the M7 straps alone carry its 3 mW
+# to the north or south edge. At 0.12 um the record memory at the west edge dropped 21.4 mV.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeregfile_32x46 -orient {R0 MY} \
   -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.2 -offset 0.3
+add_pdn_stripe -grid macros -layer M5 -width 0.312 -spacing 0.072 -pitch 1.2 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
