@@ -119,7 +119,9 @@ ECO stage
 (``flow/eco.tcl``), and sign-off reads its database. It reads the parasitics
 of the routed database from extractions made in sessions of their own: setup
 at SS with the top's buses on every reserved M7 track (the late view of the
-M7 bus check), hold with the tracks empty. The memories' clock pins go back to
+M7 bus check), hold with the tracks empty. A routed database with no setup,
+hold, transition or capacitance violation in that view is taken as the final
+one unchanged. The memories' clock pins go back to
 the constraints' 10 ps of hold uncertainty, since the flow's extra 15 ps is
 meant for estimated wires. The stage repairs transitions, then hold with 2 ps
 of margin, then setup with 5 ps, with pin swapping, gate cloning and buffer
@@ -138,6 +140,13 @@ wires and gets its guides back. The stage stops with an error after four
 rounds with violations left. A new cell can take the only access point of a
 neighbour's pin, and the router then stops on that pin (DRT-1231), so that
 pin's net is treated the same way and the round starts again.
+
+The rounds do not converge yet. On run 08 they left 357 and then 358
+violations on about 240 nets, and on run 09, with 12 nets to route, 278, 281
+and 281. The violations that a few rerouted nets leave are many times their
+number and do not move when their nets are routed again, so their cause lies
+in how the router reads the kept wires, which has not been found. Run 09 needed
+no repair, so its final database did not depend on the rounds.
 
 The stage writes ``6_1_fill.odb`` of the flow variant ``eco``, whose final
 report and GDS steps then run as for the base variant. It runs at the flow's

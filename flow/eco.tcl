@@ -29,6 +29,15 @@ read_spef -corner slow -min $::env(RESULTS_DIR)/6_final.spef
 read_spef -corner fast $::env(RESULTS_DIR)/6_final.spef
 eco_report before
 
+# A routed database without a violation in this view is the final one as it is, fill included.
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && [sta::max_slew_violation_count] == 0
+    && [sta::max_capacitance_violation_count] == 0} {
+  puts "eco: nothing to repair, the routed database is the final one"
+  orfs_write_db $eco_dir/6_1_fill.odb
+  orfs_write_sdc $eco_dir/6_1_fill.sdc
+  exit
+}
+
 # cells before the repair
 set before {}
 foreach inst [$block getInsts] {

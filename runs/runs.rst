@@ -149,6 +149,16 @@ record of each run that decided something sits beside this table.
      - 0 (router and deck)
      - 7,893 (53%)
      - ``08-ageing-closure.rst``
+   * - 09
+     - f714758 (RTL of 693ea9e)
+     - detailed route, GDS, whole sign-off (SIGNOFF PASS on the routed database)
+     - +6.1
+     - 0
+     - +2.4
+     - 0
+     - 0 (router and deck)
+     - 8,026 (53%)
+     - ``09-grid-and-buses.rst``
 
 Cell area from the clock tree on is the flow's design area, memories included.
 From run 04 on, slack is the sign-off command's, with extracted parasitics.
