@@ -380,7 +380,7 @@ chip as a whole, and the drops of the top's grid up to the strap ends and of
 the block add. The top's grid may take the part of each rail's 3% that the
 block leaves.
 
-.. list-table:: Static IR drop inside the block, TT, run 08
+.. list-table:: Static IR drop inside the block, TT, run 09
    :header-rows: 1
 
    * - Rail
@@ -389,20 +389,20 @@ block leaves.
      - Left to the top
      - Worst point
    * - VDD
-     - 21.4 mV (3.06%)
-     - 102%
-     - none
+     - 19.6 mV (2.80%)
+     - 93%
+     - 1.4 mV (0.20%)
      - Record memory ``g_bank[0].u_record_ram``, at (4.336, 101.616) um
    * - VSS
-     - 16.2 mV (2.31%)
-     - 77%
-     - 4.8 mV (0.69%)
-     - Clock buffer ``clkbuf_0_clk_regs``, at (80.568, 54.540) um
+     - 12.0 mV (1.71%)
+     - 57%
+     - 9.0 mV (1.29%)
+     - Clock buffer ``clkbuf_leaf_5_clk``, at (79.596, 54.540) um
 
-The mean drop is 14.5 mV on VDD and 11.1 mV on VSS. The block alone uses more
-than the whole VDD budget, so the chip cannot meet the specification's limit
-with run 08 until the block's own drop is reduced. The feed points are the
-ends of the block's own straps (``make power-sources``).
+The mean drop is 12.8 mV on VDD and 8.1 mV on VSS. The top's grid, up to the
+strap ends at the north and south edges, may drop at most 1.4 mV on VDD if
+the chip is to meet the specification's 3%. The feed points are the ends of
+the block's own straps (``make power-sources``).
 
 Power
 -----

@@ -6,11 +6,11 @@ from four result tags and two late load tags, selects the oldest ready micro-op
 for each of four issue ports with cyclic segmented parallel-prefix trees, reads
 its payload from a two-port memory, and retires up to four micro-ops a cycle in
 order. It is built for 800 MHz on ASAP7 reduced to seven metal layers, with
-eight `fakeregfile_32x46` memories and 52,646 cells after synthesis (run 08).
+eight `fakeregfile_32x46` memories and 52,646 cells after synthesis (run 09).
 
 ![iw layout by unit](runs/iw_layout.png)
 
-The picture is drawn from the routed database of run 08 by `make layout-image`.
+The picture is drawn from the final database of run 09 by `make layout-image`.
 Standard cells are coloured by the unit whose flops or memories they drive.
 The record memories sit along the north edge and the payload memories along
 the south edge, one pair at the west side of each bank column, under the M7
@@ -22,58 +22,55 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Measured figures are those of the `signoff` command on run 08 (RTL of
-693ea9e, flow of e48db2c), on the routed GDS with extracted parasitics,
-unless a row names another check. The record is
-[runs/08-ageing-closure.rst](runs/08-ageing-closure.rst), and every run is
+Measured figures are those of the `signoff` command on run 09 (RTL of
+693ea9e, flow of 838885c), on the final GDS with extracted parasitics, unless
+a row names another check. The record is
+[runs/09-grid-and-buses.rst](runs/09-grid-and-buses.rst), and every run is
 listed in [runs/runs.rst](runs/runs.rst). Every memory figure rests on the
 kit's typical-only view with a 10% derate, so it is an estimate.
 
-| target | specification | measured (run 08) |
+| target | specification | measured (run 09) |
 | --- | --- | --- |
-| core clock, setup at SS | 1.25 ns, slack >= 0 | +5.3 ps |
-| hold at FF | slack >= 0 | **-0.5 ps** in `func` (3 endpoints), **-0.2 ps** in `shift` (1 endpoint) |
+| core clock, setup at SS | 1.25 ns, slack >= 0 | +6.1 ps |
+| hold at FF | slack >= 0 | +2.4 ps in `func` and in `shift` |
 | scan shift clock | 10 ns | +3,317 ps setup at SS |
-| uncertainty, derates, port budgets, drivers, loads | as specified | sdc, constrained and exceptions pass; port-register skew 13.9 ps |
-| maximum transition | Liberty's limits | electrical passes; worst `scan_en` pin 119 ps at SS in the flow's report against 320 ps |
-| clock pin slew at TT | <= 60 ps | 51.3 ps |
+| uncertainty, derates, port budgets, drivers, loads | as specified | sdc, constrained and exceptions pass; port-register skew 25.1 ps |
+| maximum transition | Liberty's limits | electrical passes; worst `scan_en` pin 114.6 ps at SS in the flow's report against 320 ps |
+| clock pin slew at TT | <= 60 ps | 52.9 ps |
 | sustained throughput | >= 3.95 a cycle | dispatch 4.000, issue 3.995, retire 3.993; 4.000 in `+test=queue_starve` |
 | dependent issue gap | 1 cycle | 1 |
 | broadcast tag to dependent payload | <= 4 cycles | 4 |
-| SLVT share | <= 35% of instances | 9.2% (`make vt-check`) |
-| outline | 1.4:1, 48% starting utilization, fixed at freeze | 155.196 x 110.970 um (1.3985:1), 48.35%; goal on the die area passes |
+| SLVT share | <= 35% of instances | 8.7% (`make vt-check`) |
+| outline | 1.4:1, 48% starting utilization, fixed at freeze | 155.196 x 110.970 um (1.3985:1), 48.80%; goal on the die area passes |
 | pins | M4 and M5 by edge | 1,152 signal pins, none misplaced |
-| M7 reservation | every third track free | 0 shapes on 809 reserved tracks (`make m7-check`); with the top's buses on them, setup **-38.5 ps** (`make m7-bus-timing`) |
+| M7 reservation | every third track free | 0 shapes on 809 reserved tracks (`make m7-check`); with the top's buses on them, setup +6.4 ps (`make m7-bus-timing`) |
 | supply track share | <= 20% on M6 and M7 | M6 15.4%, M7 18.8% |
-| static IR drop | <= 3% per rail, memories at 3 mW | **VDD 3.06% (21.4 mV)**, VSS 2.31% |
+| static IR drop | <= 3% per rail, memories at 3 mW | VDD 2.80% (19.6 mV), VSS 1.71% (12.0 mV) |
 | no shape above M7, DRC, LVS | clean | router 0, deck 0 outside stock rules, LVS pass |
 | scan | eight chains | 8 chains of 741 or 742 flops, shifted through in simulation (`make scan-sim`) |
 | coverage | 90% of lines and branches | 100% and 100% |
 | mutants | 26 of 30, 14 of 20 | 29 of 30 and 17 of 20 killed |
-| power | none set | 46.3 mW in the sustained workload, memories at 3 mW each |
-| hand-off views | abstract, timing model, pin order | built by `make handoff`; the abstract matches the GDS, the model agrees with the block within 1 ps on six port figures at SS and FF |
-| sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 26 checks pass, `slack` and `ir` open |
+| power | none set | 46.4 mW in the sustained workload, memories at 3 mW each |
+| hand-off views | abstract, timing model, pin order | built by `make handoff`; the abstract matches the GDS, the model agrees with the block on six port figures at SS and FF |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** |
 
 ## Status
 
-The block is **not signed off**. The whole `signoff` run on run 08 ended in
-SIGNOFF OPEN, with its figures recorded in [runs/signoff.csv](runs/signoff.csv).
-It read the routed database from before the ECO stage, because that stage's
-detailed route on run 08 had not finished. Three items stand in
-[signoff/pending](signoff/pending), each with its figure and cause:
+The whole `signoff` run on run 09 gives SIGNOFF PASS, with its figures
+recorded in [runs/signoff.csv](runs/signoff.csv), and `signoff/pending` is
+empty. The ECO stage found no violation on the routed database in its own
+view, so the final database is the routed one. Its routing rounds, needed
+only when it has to repair, have not yet converged on any run (281 violations
+left after four rounds on run 09), so a later change that needs an ECO
+cannot rely on them.
 
-- hold at FF, -0.5 ps at three endpoints in `func` and -0.2 ps at one in
-  `shift`, which the ECO stage repairs in the flow's view;
-- static IR drop on VDD, 3.06% against 3%, inside a record memory, which needs
-  a denser macro grid;
-- setup with the top's buses on the reserved M7 tracks, -38.5 ps at one
-  endpoint, which the ECO stage also repairs in the flow's view.
+The IR drop leaves the top 0.2% of VDD's 3% and 1.29% of VSS's, which the
+chip's own grid must stay within (see [doc/integration.rst](doc/integration.rst)).
 
 The RTL was frozen at commit 92dad4b and changed twice since, for two review
 findings: the displaced-result queue (S4, commit 1234629), and the ageing of
 its head (Q1, commit 693ea9e). The reasons are in
-[doc/signoff.rst](doc/signoff.rst). The hand-off views of `make handoff` are
-built from the same routed database, and release 1.0 has not been made.
+[doc/signoff.rst](doc/signoff.rst).
 
 Known limits of the design and the bench are listed in
 [doc/design_review.rst](doc/design_review.rst) and
