@@ -8,11 +8,12 @@ block belongs to the top, and the supply enters on M7 straps that the top
 continues beyond the block's north and south edges. Its behaviour at the ports
 is given in "Interface of the instruction window".
 
-Measured figures name their run. Run 08 is the RTL of commit 693ea9e with the
-flow of commit d5788a6, routed, and taken through the ``signoff`` command with
-extracted parasitics and 5% OCV. Its figures and hand-off views come from the
-routed database before the ECO stage. Every figure that passes through a
-memory rests on the kit's typical-only memory view and is an estimate.
+Measured figures name their run. Run 09 is the RTL of commit 693ea9e with the
+flow of commit 838885c, routed, and taken through the ``signoff`` command with
+extracted parasitics and 5% OCV. The ECO stage found nothing to repair on the
+routed database, so the final database is the routed one, and the figures and
+hand-off views come from it. Every figure that passes through a memory rests
+on the kit's typical-only memory view and is an estimate.
 
 Clock and reset
 ---------------
@@ -28,7 +29,7 @@ The top balances its own clock tree against the block's insertion delay,
 which the Liberty views carry as minimum and maximum clock-tree-path arcs on
 ``clk``.
 
-.. list-table:: Clock at the ``clk`` pin, run 08
+.. list-table:: Clock at the ``clk`` pin, run 09
    :header-rows: 1
 
    * - Figure
@@ -36,23 +37,23 @@ which the Liberty views carry as minimum and maximum clock-tree-path arcs on
      - TT
      - FF
    * - Mean arrival of ``core_clk`` at the registers (ps)
-     - 265.0
-     - 204.0
-     - 170.2
+     - 260.0
+     - 198.8
+     - 164.9
    * - Mean arrival of ``test_clk`` at the free registers (ps)
-     - 265.1
-     - 205.8
-     - 173.0
+     - 261.1
+     - 201.5
+     - 168.7
    * - Largest departure of a port register from the mean, ``func`` (ps)
-     - 12.1
-     - 12.6
-     - 13.9
+     - 22.5
+     - 23.6
+     - 25.1
    * - ``clk`` input capacitance, Liberty view (fF)
-     - 16.5
-     - 16.8
-     - 17.4
+     - 16.2
+     - 16.6
+     - 17.1
 
-The worst slew at a register clock pin is 51.3 ps at TT (run 08).
+The worst slew at a register clock pin is 52.9 ps at TT (run 09).
 
 ``rst_n`` is asynchronous and active low, and can be asserted at any time. A
 two-stage synchroniser inside the block releases it. While ``rst_n`` is low,
@@ -68,7 +69,7 @@ budget within one cycle, which leaves 1,250 ps less that budget from ``rst_n``
 falling at the pin to the output. The table gives the slowest output of each
 group.
 
-.. list-table:: Reset, mode ``func``, SS, run 08
+.. list-table:: Reset, mode ``func``, SS, run 09
    :header-rows: 1
 
    * - Path from ``rst_n`` falling
@@ -78,23 +79,23 @@ group.
    * - To the synchroniser's clear pins
      - 750
      - not reported
-     - 720.8
+     - 722.0
    * - To ``disp_ready`` low
      - 500
-     - 317
-     - 183.0
+     - 323
+     - 176.7
    * - To ``iss_valid[0]`` low
      - 750
-     - 458
-     - 292.3
+     - 408
+     - 341.7
    * - To ``iss_wake_valid[3]`` low
      - 750
-     - 345
-     - 405.4
-   * - To ``ret_valid[0]`` low
+     - 357
+     - 393.1
+   * - To ``ret_valid[3]`` low
      - 565
-     - 445
-     - 119.9
+     - 392
+     - 172.8
 
 In mode ``shift`` the bounds are 6,000 ps to the synchroniser and 4,000 ps to
 the outputs (10,000 ps less the 6,000 ps output budget).
@@ -106,9 +107,9 @@ The budgets are the specification's. They count from the clock's arrival at
 the block's registers, so the top times its side of each path against the
 block's Liberty view, which carries that arrival. In the hand-off constraints
 the reference is the clock pin of the register nearest the mean arrival at SS
-on the routed block, ``u_entry_array.g_row[17].dst[18]$_DFF_P_/CLK`` in
-``func`` and ``u_entry_array.entry_valid[98]$_SDFF_PN0_/CLK`` in ``shift``
-(run 08). The block's own sign-off assumes inputs driven by
+on the routed block, ``u_entry_array.g_row[11].src0[11]$_DFF_P_/CLK`` in
+``func`` and ``u_issue.g_port[3].issue2_dst[4]$_DFFE_PP_/CLK`` in ``shift``
+(run 09). The block's own sign-off assumes inputs driven by
 ``BUFx4_ASAP7_75t_L`` and outputs loaded with 5 fF.
 
 .. list-table::
@@ -168,7 +169,7 @@ budget is the time that the top's side of the path may take. Every port also
 has a minimum of 0 ps, so an input must hold until the clock reaches the
 reference register, and an output of the block does not change before then.
 
-.. list-table:: Worst slack of sign-off, run 08 (ps)
+.. list-table:: Worst slack of sign-off, run 09 (ps)
    :header-rows: 1
 
    * - Mode
@@ -178,43 +179,43 @@ reference register, and an output of the block does not change before then.
      - FF
    * - ``func``
      - Setup
-     - +5.3
-     - +132.5
-     - +195.8
+     - +6.1
+     - +139.4
+     - +207.7
    * - ``func``
      - Hold
-     - +12.8
-     - +6.5
-     - -0.5
+     - +22.9
+     - +10.9
+     - +2.4
    * - ``func``
      - Setup at the outputs
-     - +103.9
-     - +211.0
-     - +275.2
+     - +161.4
+     - +253.2
+     - +298.1
    * - ``func``
      - Hold at the outputs
-     - +80.2
-     - +53.3
-     - +37.4
+     - +78.2
+     - +52.8
+     - +36.4
    * - ``shift``
      - Setup
-     - +3,317.1
-     - +3,482.4
-     - +3,562.7
+     - +3,316.5
+     - +3,477.8
+     - +3,563.0
    * - ``shift``
      - Hold
-     - +14.0
-     - +6.5
-     - -0.2
+     - +22.9
+     - +10.9
+     - +2.4
 
-The worst ``func`` hold path at FF starts at the input ``disp_valid[1]``
-(three endpoints miss, by 0.8 ps in all), and the worst ``shift`` hold path is
-a scan hop inside the block.
+In both modes the worst hold path at FF is a scan hop inside the block, from
+``u_entry_array.g_row[0].dst[3]`` to the scan input of
+``u_entry_array.g_row[12].dst[3]``.
 
 Outline
 -------
 
-.. list-table:: Outline, run 08
+.. list-table:: Outline, run 09
    :header-rows: 1
 
    * - Figure
@@ -233,7 +234,7 @@ Pins
 
 The pin order view ``iw_pins.csv`` lists every signal pin with its name,
 direction, edge, layer and the x and y of its centre in um from the block's
-origin. It holds 1,152 pins (run 08). The supply pins are the M7 straps and
+origin. It holds 1,152 pins (run 09). The supply pins are the M7 straps and
 stand only in the LEF abstract. Each pin is 0.024 um wide and reaches
 0.084 um into the block, and neighbouring pins are mostly 0.096 um apart
 (every second track).
@@ -244,7 +245,7 @@ counted west to east. Vector ports are packed with the slot, port or lane as
 the outer index, as given in "Interface of the instruction window", section
 "Ports".
 
-.. list-table:: Pins by edge, run 08
+.. list-table:: Pins by edge, run 09
    :header-rows: 1
 
    * - Edge
@@ -263,7 +264,7 @@ the outer index, as given in "Interface of the instruction window", section
      - M4
      - 19
 
-.. list-table:: North and south pins by column, run 08 (x in um)
+.. list-table:: North and south pins by column, run 09 (x in um)
    :header-rows: 1
 
    * - Column
@@ -285,7 +286,7 @@ the outer index, as given in "Interface of the instruction window", section
 ``disp_config`` lies with slot 0 at x = 37.932 um, and ``disp_ready`` and the
 flush pins lie between x = 87.180 and 96.684 um among the pins of slot 2.
 
-.. list-table:: East and west pins, run 08 (y in um)
+.. list-table:: East and west pins, run 09 (y in um)
    :header-rows: 1
 
    * - Edge
@@ -315,8 +316,8 @@ spacing of a minimum-width wire on them, over its whole height, and its
 database carries a one-track routing blockage on each. In run 08 none of the
 block's 766 M7 shapes breaks this, in the GDS or in the abstract.
 
-The block's own M7 signal wiring (4,075 um in run 08) runs on the free tracks
-between the straps. The abstract obstructs it with 310 rectangles that follow
+The block's own M7 signal wiring (4,307 um in run 09) runs on the free tracks
+between the straps. The abstract obstructs it with 271 rectangles that follow
 those wires and their via pads, so each reserved track is open from the
 south edge to the north edge. The top routes over the block on the reserved
 tracks only.
@@ -327,12 +328,12 @@ or in MY or R180 with its east edge 0.016 um east of one. The block's other
 M7 tracks and its straps then lie on the top's M7 tracks as well.
 
 With a minimum-width wire on every reserved track, the top's buses couple
-into 5,323 block nets (1,269 fF in all), and 286 of these have M7 wire beside
+into 4,324 block nets (1,214 fF in all), and 235 of these have M7 wire beside
 a reserved track. With that coupling counted twice on late paths, the
-block's worst setup slack at SS falls from +4.7 ps with the tracks empty to
--38.5 ps, at ``u_wakeup.wake_tag[22]`` (run 08, ``make m7-bus-timing``, on
-its own extraction). Run 08 therefore does not meet setup with the top's
-buses in place.
+block's worst setup slack at SS is +6.4 ps, at
+``u_wakeup.g_port[1].item_tag[7]`` (run 09, the bus check that ``make final``
+runs on the routed database ahead of the ECO stage, on its own extraction).
+Run 09 therefore meets setup with the top's buses in place.
 
 Supply
 ------
@@ -345,7 +346,7 @@ Successive pairs stand alternately three and four triples apart, so the
 pattern repeats every seven triples and 4 of every 21 tracks carry supply.
 The top continues every strap beyond the north and south edges at the same x.
 
-.. list-table:: M7 straps, run 08
+.. list-table:: M7 straps, run 09
    :header-rows: 1
 
    * - Figure
@@ -412,7 +413,7 @@ Power is taken over the testbench's sustained workload (1,022 cycles of
 ``func``, with switching activity from a simulation of the block's netlist
 without cell delays. Glitch power is therefore left out.
 
-.. list-table:: Power in the sustained workload, TT, run 08
+.. list-table:: Power in the sustained workload, TT, run 09
    :header-rows: 1
 
    * - Part
@@ -420,15 +421,15 @@ without cell delays. Glitch power is therefore left out.
    * - Memories, counted at 3 mW each (estimate)
      - 24.19
    * - Combinational cells
-     - 14.44
+     - 14.60
    * - Sequential cells
-     - 4.10
+     - 4.08
    * - Clock tree
-     - 3.53
+     - 3.50
    * - Total
-     - 46.26
+     - 46.37
 
-Leakage is 0.12 mW of the total, and the workload takes 59.1 nJ.
+Leakage is 0.12 mW of the total, and the workload takes 59.2 nJ.
 
 Scan
 ----
@@ -457,7 +458,7 @@ Chain *c* runs from ``scan_in[c]`` to ``scan_out[c]``. Each chain takes one
 horizontal band of the core and runs back and forth in it, so that it starts
 and ends at the west edge.
 
-.. list-table:: Chain lengths, run 08
+.. list-table:: Chain lengths, run 09
    :header-rows: 1
 
    * - Chains
@@ -632,7 +633,8 @@ abstract lacks an obstruction on any of M1 to M6, a class or a size, or has
 a supply shape off M7. It prints the reference register of each mode's
 budgets.
 
-The views of another database are built by naming it, as for run 08:
+The views of another database are built by naming it, for example the routed
+database ahead of the ECO stage:
 
 .. code-block:: sh
 
@@ -711,28 +713,29 @@ broadcast and can be dropped.
 What was not checked
 --------------------
 
-Run 08 is not signed off. Its sign-off ended in SIGNOFF FAIL with hold at FF
-missed in both modes (see Port budgets), and the IR check run again on its
-database puts the drop on VDD over the limit (see Supply). Setup also misses
-with the top's buses on the reserved tracks (see M7 reservation). Beyond
-these misses, the figures above leave out the following:
+The ``signoff`` run on the final database of run 09 ends in SIGNOFF PASS, and
+setup is also met with the top's buses on the reserved tracks (see M7
+reservation). The figures above leave out the following:
 
+- The M7 reservation check, the abstract check and the model check were not
+  run on the database and views of run 09. Their figures, under M7
+  reservation and Hand-off views, are those of run 08.
 - The Liberty views were compared with static timing of the block only on
   setup and clock to output of six ports at SS and FF. Hold constraints and
   the TT view were not compared, and both sides use the same timing engine.
 - The FF clock-to-output arcs come from the filled extraction and are up to
-  14.2 ps longer than with the tracks empty, so hold at the top on paths from
+  14.4 ps longer than with the tracks empty, so hold at the top on paths from
   the block's outputs can be optimistic by that much.
 - The Liberty arcs hold no on-chip variation, and every figure through a
   memory is an estimate from its typical-only view.
 - Pin access from a top-level router was not tried on the abstract.
 - The abstract holds no antenna figures. The kit has no antenna rules, so
   sign-off checked none.
-- The DRC deck ran on 39 of the die's 192 windows, and 55,689 markers in 14
+- The DRC deck ran on 39 of the die's 192 windows, and 27,258 markers in 14
   rules that stock blocks also break were not judged. LVS traced the metal to
   the cells' pins without extracting devices, because the kit has no LVS
   deck, and the memories are black boxes in both.
 - Equivalence was checked with ``scan_en`` at 0 only, and the scan shift
-  simulation was not run on the run 08 netlist. The chain lengths come from
+  simulation was not run on the run 09 netlist. The chain lengths come from
   the stitching report.
 - Power leaves out glitches and counts each memory at 3 mW.

@@ -87,6 +87,8 @@ report "scan flops" [expr {[llength $plain_flops] == 0}] \
   [expr {[llength $plain_flops] ? "[llength $plain_flops] flops without scan, first [lindex $plain_flops 0]" : "no DFFH flop left"}]
 
 # scan chains: from each scan_in port through the SI pins to its scan_out port, across buffers and inverters
+# A flop that drives a functional output port can reach the next SI through a hold buffer, so only a scan_out port
+# ends a chain.
 proc scan_successor {net depth} {
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "SI"} {
@@ -94,7 +96,7 @@ proc scan_successor {net depth} {
     }
   }
   foreach port [$net getBTerms] {
-    if {[$port getIoType] eq "OUTPUT"} {
+    if {[$port getIoType] eq "OUTPUT" && [string match {scan_out*} [$port getName]]} {
       return [list port [$port getName]]
     }
   }
