@@ -313,8 +313,8 @@ the block has 2,425 of them (*i* = 0 to 2,424). The top owns every track with
 *i* mod 3 equal to 0, that is x = 0.016 + 0.192 *k* um, 809 tracks in all.
 The block puts no wire, via or pin on those tracks, or within the minimum
 spacing of a minimum-width wire on them, over its whole height, and its
-database carries a one-track routing blockage on each. In run 08 none of the
-block's 766 M7 shapes breaks this, in the GDS or in the abstract.
+database carries a one-track routing blockage on each. In run 09 none of the
+block's 727 M7 shapes breaks this, in the GDS or in the abstract.
 
 The block's own M7 signal wiring (4,307 um in run 09) runs on the free tracks
 between the straps. The abstract obstructs it with 271 rectangles that follow
@@ -331,9 +331,9 @@ With a minimum-width wire on every reserved track, the top's buses couple
 into 4,324 block nets (1,214 fF in all), and 235 of these have M7 wire beside
 a reserved track. With that coupling counted twice on late paths, the
 block's worst setup slack at SS is +6.4 ps, at
-``u_wakeup.g_port[1].item_tag[7]`` (run 09, the bus check that ``make final``
-runs on the routed database ahead of the ECO stage, on its own extraction).
-Run 09 therefore meets setup with the top's buses in place.
+``u_wakeup.g_port[1].item_tag[7]``, against +12.3 ps with the tracks empty
+(run 09, ``make m7-bus-timing``). Run 09 therefore meets setup with the top's
+buses in place.
 
 Supply
 ------
@@ -539,7 +539,7 @@ There is one SPEF, because the kit's extraction rules hold a single process
 corner. The hand-off SDC files leave on-chip variation, driving cells and
 loads to the top.
 
-.. list-table:: Liberty against static timing of the block, run 08 (ps)
+.. list-table:: Liberty against static timing of the block, run 09 (ps)
    :header-rows: 1
 
    * - Port
@@ -550,45 +550,45 @@ loads to the top.
      - FF, model
    * - ``iss_valid[0]``
      - Clock to output
-     - 668.5
-     - 667.5
-     - 402.5
-     - 401.6
+     - 608.8
+     - 607.5
+     - 358.3
+     - 357.2
    * - ``ret_valid[0]``
      - Clock to output
-     - 658.3
-     - 657.9
-     - 409.3
-     - 408.9
+     - 579.1
+     - 578.7
+     - 353.6
+     - 353.2
    * - ``iss_payload[0]``
      - Clock to output
-     - 364.0
-     - 363.8
-     - 232.8
-     - 232.6
+     - 354.3
+     - 354.1
+     - 224.8
+     - 224.6
    * - ``disp_valid[0]``
      - Setup
-     - 349.8
-     - 349.8
-     - 204.0
-     - 204.0
+     - 347.8
+     - 347.8
+     - 191.1
+     - 191.1
    * - ``cmpl_valid[0]``
      - Setup
-     - 232.8
-     - 232.8
-     - 84.6
-     - 84.6
+     - 248.9
+     - 248.9
+     - 101.9
+     - 101.9
    * - ``late_tag[0]``
      - Setup
-     - 250.9
-     - 250.9
-     - 170.0
-     - 170.0
+     - 241.5
+     - 241.5
+     - 145.7
+     - 145.7
 
 The model check passes within 3 ps or 0.5%, whichever is larger, on every
-figure. The abstract check finds every signal pin and strap of the run 08
-abstract in the GDS within 0.002 um, with no metal shape outside a pin or an
-obstruction.
+figure (run 09). The abstract check finds every signal pin and strap of the
+run 09 abstract in the GDS within 0.002 um, with no metal shape outside a pin
+or an obstruction.
 
 Rebuilding the views
 --------------------
@@ -717,9 +717,6 @@ The ``signoff`` run on the final database of run 09 ends in SIGNOFF PASS, and
 setup is also met with the top's buses on the reserved tracks (see M7
 reservation). The figures above leave out the following:
 
-- The M7 reservation check, the abstract check and the model check were not
-  run on the database and views of run 09. Their figures, under M7
-  reservation and Hand-off views, are those of run 08.
 - The Liberty views were compared with static timing of the block only on
   setup and clock to output of six ports at SS and FF. Hold constraints and
   the TT view were not compared, and both sides use the same timing engine.
@@ -735,7 +732,7 @@ reservation). The figures above leave out the following:
   rules that stock blocks also break were not judged. LVS traced the metal to
   the cells' pins without extracting devices, because the kit has no LVS
   deck, and the memories are black boxes in both.
-- Equivalence was checked with ``scan_en`` at 0 only, and the scan shift
-  simulation was not run on the run 09 netlist. The chain lengths come from
-  the stitching report.
+- Equivalence was checked with ``scan_en`` at 0 only. The scan shift
+  simulation shifts a pattern through the eight chains of the run 09 netlist
+  (6,079 bits) with cells modelled from Liberty, without timing.
 - Power leaves out glitches and counts each memory at 3 mW.

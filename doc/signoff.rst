@@ -64,7 +64,8 @@ these scripts fails when it cannot read its input, and each has a bad input in
        blockages, supply track shares on M6 and M7, eight balanced scan chains
      - ``make check-floorplan`` (placed), ``make final-floorplan-check``
        (routed)
-     - a macro turned R90 (``make check-floorplan-fault``)
+     - a macro turned R90, and one scan input left unconnected
+       (``make check-floorplan-fault``)
    * - No routed M7 shape on or beside a reserved track
      - ``make m7-check``
      - an M7 wire drawn on a reserved track (``make m7-check-fault``)

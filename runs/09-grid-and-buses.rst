@@ -1,9 +1,11 @@
 Run 09: wider supply straps and the top's buses at global route
 ===============================================================
 
-The RTL of commit 693ea9e with the flow of commit f714758, ``make routed`` and
-``make final``, 8 threads. It is the first run on the frozen outline that the
-``signoff`` command passes.
+The RTL of commit 693ea9e with the flow of commit f714758 to the routed
+database (``make routed``), and the ECO stage of commit 838885c
+(``make final``), 8 threads. It is the first run on the frozen outline that
+the ``signoff`` command passes, and it was released as 1.0
+(``release-1.0.rst``).
 
 Causes and fixes
 ----------------

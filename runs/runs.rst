@@ -163,3 +163,5 @@ record of each run that decided something sits beside this table.
 Cell area from the clock tree on is the flow's design area, memories included.
 From run 04 on, slack is the sign-off command's, with extracted parasitics.
 The layout picture ``iw_layout.png`` is written by ``make layout-image``.
+Release 1.0 is run 09's final database, signed off again with
+``signoff run --release`` (``release-1.0.rst``).

@@ -23,7 +23,8 @@ integration in [doc/integration.rst](doc/integration.rst).
 ## Targets and results
 
 Measured figures are those of the `signoff` command on run 09 (RTL of
-693ea9e, flow of 838885c), on the final GDS with extracted parasitics, unless
+693ea9e, flows of f714758 and 838885c), released as 1.0 from commit 44d6d90,
+on the final GDS with extracted parasitics, unless
 a row names another check. The record is
 [runs/09-grid-and-buses.rst](runs/09-grid-and-buses.rst), and every run is
 listed in [runs/runs.rst](runs/runs.rst). Every memory figure rests on the
@@ -41,7 +42,7 @@ kit's typical-only view with a 10% derate, so it is an estimate.
 | dependent issue gap | 1 cycle | 1 |
 | broadcast tag to dependent payload | <= 4 cycles | 4 |
 | SLVT share | <= 35% of instances | 8.7% (`make vt-check`) |
-| outline | 1.4:1, 48% starting utilization, fixed at freeze | 155.196 x 110.970 um (1.3985:1), 48.80%; goal on the die area passes |
+| outline | 1.4:1, 48% starting utilization, fixed at freeze | 155.196 x 110.970 um (1.3985:1), 48.37%; goal on the die area passes |
 | pins | M4 and M5 by edge | 1,152 signal pins, none misplaced |
 | M7 reservation | every third track free | 0 shapes on 809 reserved tracks (`make m7-check`); with the top's buses on them, setup +6.4 ps (`make m7-bus-timing`) |
 | supply track share | <= 20% on M6 and M7 | M6 15.4%, M7 18.8% |
@@ -51,15 +52,20 @@ kit's typical-only view with a 10% derate, so it is an estimate.
 | coverage | 90% of lines and branches | 100% and 100% |
 | mutants | 26 of 30, 14 of 20 | 29 of 30 and 17 of 20 killed |
 | power | none set | 46.4 mW in the sustained workload, memories at 3 mW each |
-| hand-off views | abstract, timing model, pin order | built by `make handoff`; the abstract matches the GDS, the model agrees with the block on six port figures at SS and FF |
+| hand-off views | abstract, timing model, pin order | built by `make handoff`; the abstract matches the GDS, the model agrees with the block within 3 ps on six port figures at SS and FF |
 | sign-off | SIGNOFF PASS | **SIGNOFF PASS** |
 
 ## Status
 
-The whole `signoff` run on run 09 gives SIGNOFF PASS, with its figures
-recorded in [runs/signoff.csv](runs/signoff.csv), and `signoff/pending` is
-empty. The ECO stage found no violation on the routed database in its own
-view, so the final database is the routed one. Its routing rounds, needed
+The block is signed off. Release 1.0 ran `make signoff`, `make handoff` and
+`signoff run --release` from a clean checkout of commit 44d6d90, and the
+release run ends in SIGNOFF PASS with nothing open
+([runs/release-1.0.rst](runs/release-1.0.rst)). Its figures are recorded in
+[runs/signoff.csv](runs/signoff.csv), `signoff/pending` is empty, and every
+own check passes and refuses its bad input.
+
+The ECO stage found no violation on the routed database in its own view, so
+the final database is the routed one. Its routing rounds, needed
 only when it has to repair, have not yet converged on any run (281 violations
 left after four rounds on run 09), so a later change that needs an ECO
 cannot rely on them.
