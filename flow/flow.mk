@@ -107,24 +107,22 @@ check-floorplan:
 	IW_ODB=$(IW_RESULTS)/3_place.odb openroad -exit -no_init -no_splash $(IW_ROOT)/scripts/check_floorplan.tcl
 
 # copies of the placed design with one macro turned R90, and with one scan input cut, must fail the check
+# name, damaging script, what it damages, expected failure
+define floorplan_fault
+	IW_ODB=$(IW_RESULTS)/3_place.odb IW_FAULT_ODB=$(IW_WORK)/fault/$(1).odb \
+	  openroad -exit -no_init -no_splash $(IW_ROOT)/tests/cases/$(2)
+	@if IW_ODB=$(IW_WORK)/fault/$(1).odb openroad -exit -no_init -no_splash $(IW_ROOT)/scripts/check_floorplan.tcl \
+	    > $(IW_WORK)/fault/$(1).log 2>&1; then \
+	  cat $(IW_WORK)/fault/$(1).log; echo "check-floorplan-fault: the check passed $(3)"; exit 1; \
+	fi
+	@grep '$(4)' $(IW_WORK)/fault/$(1).log
+	@echo "check-floorplan-fault: the check refused $(3)"
+endef
+
 check-floorplan-fault:
 	@mkdir -p $(IW_WORK)/fault
-	IW_ODB=$(IW_RESULTS)/3_place.odb IW_FAULT_ODB=$(IW_WORK)/fault/rotated.odb \
-	  openroad -exit -no_init -no_splash $(IW_ROOT)/tests/cases/rotate_macro.tcl
-	@if IW_ODB=$(IW_WORK)/fault/rotated.odb openroad -exit -no_init -no_splash $(IW_ROOT)/scripts/check_floorplan.tcl \
-	    > $(IW_WORK)/fault/check.log 2>&1; then \
-	  cat $(IW_WORK)/fault/check.log; echo "check-floorplan-fault: the check passed a rotated macro"; exit 1; \
-	fi
-	@grep 'FAIL macro orientation' $(IW_WORK)/fault/check.log
-	@echo "check-floorplan-fault: the check refused the rotated macro"
-	IW_ODB=$(IW_RESULTS)/3_place.odb IW_FAULT_ODB=$(IW_WORK)/fault/cut_chain.odb \
-	  openroad -exit -no_init -no_splash $(IW_ROOT)/tests/cases/cut_scan_chain.tcl
-	@if IW_ODB=$(IW_WORK)/fault/cut_chain.odb openroad -exit -no_init -no_splash $(IW_ROOT)/scripts/check_floorplan.tcl \
-	    > $(IW_WORK)/fault/chain.log 2>&1; then \
-	  cat $(IW_WORK)/fault/chain.log; echo "check-floorplan-fault: the check passed a cut scan chain"; exit 1; \
-	fi
-	@grep 'FAIL scan chain' $(IW_WORK)/fault/chain.log
-	@echo "check-floorplan-fault: the check refused the cut scan chain"
+	$(call floorplan_fault,rotated,rotate_macro.tcl,a rotated macro,FAIL macro orientation)
+	$(call floorplan_fault,cut_chain,cut_scan_chain.tcl,a cut scan chain,FAIL scan chain)
 
 place-image:
 	$(ORFS) run RUN_SCRIPT=$(IW_ROOT)/flow/write_def.tcl RUN_LOG_NAME_STEM=3_8_def IW_DEF=$(IW_WORK)/place.def
