@@ -145,9 +145,14 @@ pin's net is treated the same way and the round starts again.
 The rounds do not converge yet. On run 08 they left 357 and then 358
 violations on about 240 nets, and on run 09, with 12 nets to route, 278, 281
 and 281. The violations that a few rerouted nets leave are many times their
-number and do not move when their nets are routed again, so their cause lies
-in how the router reads the kept wires, which has not been found. Run 09 needed
-no repair, so its final database did not depend on the rounds.
+number and do not move when their nets are routed again. On run 09's routed
+database, one untouched net (``net427``) that lost its wire and kept its
+guides, with every other wire kept, still ended with a short against VDD after
+two passes. A net routed again therefore finds no room among wires that the
+router cannot move. Giving back the guides of every net in a window around
+each changed cell, or routing every net again from its guides, are the next
+things to try. Run 09 needed no repair, so its final database did not depend
+on the rounds.
 
 The stage writes ``6_1_fill.odb`` of the flow variant ``eco``, whose final
 report and GDS steps then run as for the base variant. It runs at the flow's
