@@ -67,5 +67,8 @@ What is left
 - The ECO stage's routing rounds have not converged on any run. Release 1.0
   did not need them, since the routed database had nothing to repair.
 - The block leaves the top 0.2% of the 3% IR-drop budget on VDD.
+- No rebuild from an empty ``build/`` has been run on this commit. Run 09's
+  stages from the floorplan on were built in one run from committed scripts,
+  and its synthesis came from an earlier run of the same RTL and settings.
 - The limits of the checks are listed in "Integration of the instruction
   window", section "What was not checked".

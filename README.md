@@ -62,7 +62,9 @@ The block is signed off. Release 1.0 ran `make signoff`, `make handoff` and
 release run ends in SIGNOFF PASS with nothing open
 ([runs/release-1.0.rst](runs/release-1.0.rst)). Its figures are recorded in
 [runs/signoff.csv](runs/signoff.csv), `signoff/pending` is empty, and every
-own check passes and refuses its bad input.
+own check passes and refuses its bad input. That checkout reused the flow's
+stages of run 09, whose input hashes matched it. A rebuild from an empty
+`build/`, which takes about two and a half hours, has not been run yet.
 
 The ECO stage found no violation on the routed database in its own view, so
 the final database is the routed one. Its routing rounds, needed
