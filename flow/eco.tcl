@@ -27,6 +27,12 @@ proc eco_report {label} {
 read_spef -corner slow -max $::env(IW_ECO_BUS_SPEF)
 read_spef -corner slow -min $::env(RESULTS_DIR)/6_final.spef
 read_spef -corner fast $::env(RESULTS_DIR)/6_final.spef
+
+# The flow gives the memories' clock pins 15 ps more hold uncertainty for repair on estimated wires. Here the wires
+# are extracted, so those pins go back to the constraints' 10 ps.
+set_clock_uncertainty -hold 10 [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_32x46" *] \
+  -filter "name == wclk || name == rclk"]
+
 eco_report before
 
 # A routed database without a violation in this view is the final one as it is, fill included.
@@ -50,11 +56,6 @@ if {![grt::have_routes]} {
   read_guides $::env(RESULTS_DIR)/route.guide
 }
 global_route -start_incremental
-
-# The flow gives the memories' clock pins 15 ps more hold uncertainty for repair on estimated wires. Here the wires
-# are extracted, so those pins go back to the constraints' 10 ps.
-set_clock_uncertainty -hold 10 [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_32x46" *] \
-  -filter "name == wclk || name == rclk"]
 
 # transitions first, then hold, then setup
 # The hold margin is small because this view reads hold about 3 ps worse than sign-off (run 08: -3.3 against -0.5 ps).
