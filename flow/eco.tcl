@@ -87,7 +87,7 @@ proc same_footprint {old new} {
 
 set db [ord::get_db]
 set new_cells {}
-set swapped 0
+set swapped [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] in {FIRM FIXED COVER}} {
@@ -97,13 +97,13 @@ foreach inst [$block getInsts] {
     lappend new_cells $inst
   } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
     if {[same_footprint [$db findMaster [lindex [dict get $before $name] 0]] [$inst getMaster]]} {
-      incr swapped
+      dict set swapped $name 1
     } else {
       lappend new_cells $inst
     }
   }
 }
-puts "eco: $swapped threshold swaps in place, [llength $new_cells] new or resized cells"
+puts "eco: [dict size $swapped] threshold swaps in place, [llength $new_cells] new or resized cells"
 
 if {[llength $new_cells]} {
   # new and resized cells legalised around the locked rest
@@ -131,7 +131,7 @@ if {[llength $new_cells]} {
     if {[dict exists $before $name]} {
       lassign [dict get $before $name] master location
       if {$location eq [$inst getLocation] && ($master eq [[$inst getMaster] getName]
-          || [same_footprint [$db findMaster $master] [$inst getMaster]])} {
+          || [dict exists $swapped $name])} {
         continue
       }
     }
