@@ -633,6 +633,11 @@ abstract lacks an obstruction on any of M1 to M6, a class or a size, or has
 a supply shape off M7. It prints the reference register of each mode's
 budgets.
 
+From an empty ``build/`` at eight threads, ``make signoff`` took 109 minutes
+and ``make handoff`` 4.5 more (run 10, the rebuild of commit 346094e). Run 10
+gave databases identical to run 09's, and views identical to release 1.0's
+except for the dates that the GDS and the SPEF carry.
+
 The views of another database are built by naming it, for example the routed
 database ahead of the ECO stage:
 
@@ -725,6 +730,11 @@ reservation). The figures above leave out the following:
   the block's outputs can be optimistic by that much.
 - The Liberty arcs hold no on-chip variation, and every figure through a
   memory is an estimate from its typical-only view.
+- The block was not timed flat inside a top. Hold inside it has 2.4 ps of
+  margin at FF, on a scan hop. Flat timing of a top, with its own clock tree
+  and neighbouring wires, can read hold inside a hardened block a few
+  picoseconds worse than the block alone, so the top should time one copy
+  flat before its own sign-off.
 - Pin access from a top-level router was not tried on the abstract.
 - The abstract holds no antenna figures. The kit has no antenna rules, so
   sign-off checked none.

@@ -69,6 +69,8 @@ What is left
 - The block leaves the top 0.2% of the 3% IR-drop budget on VDD.
 - No rebuild from an empty ``build/`` has been run on this commit. Run 09's
   stages from the floorplan on were built in one run from committed scripts,
-  and its synthesis came from an earlier run of the same RTL and settings.
+  and its synthesis came from an earlier run of the same RTL and settings. Run 10
+  later rebuilt commit 346094e from an empty ``build/`` and gave the same
+  databases (``release-1.0.1.rst``).
 - The limits of the checks are listed in "Integration of the instruction
   window", section "What was not checked".

@@ -159,9 +159,21 @@ record of each run that decided something sits beside this table.
      - 0 (router and deck)
      - 8,026 (53%)
      - ``09-grid-and-buses.rst``
+   * - 10
+     - 346094e (RTL of 693ea9e)
+     - from an empty build folder to GDS, whole sign-off (SIGNOFF PASS, databases identical to run 09's)
+     - +6.1
+     - 0
+     - +2.4
+     - 0
+     - 0 (router and deck)
+     - 8,026 (53%)
+     - ``10-clean-rebuild.rst``
 
 Cell area from the clock tree on is the flow's design area, memories included.
 From run 04 on, slack is the sign-off command's, with extracted parasitics.
 The layout picture ``iw_layout.png`` is written by ``make layout-image``.
 Release 1.0 is run 09's final database, signed off again with
-``signoff run --release`` (``release-1.0.rst``).
+``signoff run --release`` (``release-1.0.rst``). Release 1.0.1 is run 10, built
+from an empty build folder and signed off with ``--record`` and ``--release``
+(``release-1.0.1.rst``).

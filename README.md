@@ -6,11 +6,11 @@ from four result tags and two late load tags, selects the oldest ready micro-op
 for each of four issue ports with cyclic segmented parallel-prefix trees, reads
 its payload from a two-port memory, and retires up to four micro-ops a cycle in
 order. It is built for 800 MHz on ASAP7 reduced to seven metal layers, with
-eight `fakeregfile_32x46` memories and 52,646 cells after synthesis (run 09).
+eight `fakeregfile_32x46` memories and 52,646 cells after synthesis (run 10).
 
 ![iw layout by unit](runs/iw_layout.png)
 
-The picture is drawn from the final database of run 09 by `make layout-image`.
+The picture is drawn from the final database of run 10 by `make layout-image`.
 Standard cells are coloured by the unit whose flops or memories they drive.
 The record memories sit along the north edge and the payload memories along
 the south edge, one pair at the west side of each bank column, under the M7
@@ -22,15 +22,16 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Measured figures are those of the `signoff` command on run 09 (RTL of
-693ea9e, flows of f714758 and 838885c), released as 1.0 from commit 44d6d90,
-on the final GDS with extracted parasitics, unless
-a row names another check. The record is
-[runs/09-grid-and-buses.rst](runs/09-grid-and-buses.rst), and every run is
+Measured figures are those of the `signoff` command on run 10, which rebuilt
+commit 346094e from an empty `build/` (RTL of 693ea9e) and was released as
+1.0.1, on the final GDS with extracted parasitics, unless a row names another
+check. Run 10's databases are identical to those of run 09, so the figures
+are too. The records are [runs/10-clean-rebuild.rst](runs/10-clean-rebuild.rst)
+and [runs/09-grid-and-buses.rst](runs/09-grid-and-buses.rst), and every run is
 listed in [runs/runs.rst](runs/runs.rst). Every memory figure rests on the
 kit's typical-only view with a 10% derate, so it is an estimate.
 
-| target | specification | measured (run 09) |
+| target | specification | measured (run 10) |
 | --- | --- | --- |
 | core clock, setup at SS | 1.25 ns, slack >= 0 | +6.1 ps |
 | hold at FF | slack >= 0 | +2.4 ps in `func` and in `shift` |
@@ -57,14 +58,16 @@ kit's typical-only view with a 10% derate, so it is an estimate.
 
 ## Status
 
-The block is signed off. Release 1.0 ran `make signoff`, `make handoff` and
-`signoff run --release` from a clean checkout of commit 44d6d90, and the
-release run ends in SIGNOFF PASS with nothing open
-([runs/release-1.0.rst](runs/release-1.0.rst)). Its figures are recorded in
-[runs/signoff.csv](runs/signoff.csv), `signoff/pending` is empty, and every
-own check passes and refuses its bad input. That checkout reused the flow's
-stages of run 09, whose input hashes matched it. A rebuild from an empty
-`build/`, which takes about two and a half hours, has not been run yet.
+The block is signed off. Release 1.0.1 ran `make signoff` from a clean
+checkout of commit 346094e with `build/` linked to an empty folder, so every
+stage from synthesis on was built again, then `make handoff` and
+`signoff run --release` from the same checkout. The release run ends in
+SIGNOFF PASS with nothing open
+([runs/release-1.0.1.rst](runs/release-1.0.1.rst)). Its figures are recorded
+in [runs/signoff.csv](runs/signoff.csv) by a `--record` run on the same
+databases, `signoff/pending` is empty, and every own check passes and refuses
+its bad input. Release 1.0 ([runs/release-1.0.rst](runs/release-1.0.rst)) had
+reused run 09's stages, and the rebuild gave the same databases.
 
 The ECO stage found no violation on the routed database in its own view, so
 the final database is the routed one. Its routing rounds, needed
