@@ -132,27 +132,40 @@ endpoint (run 08: -3.3 against -0.5 ps).
 
 A cell swapped to another threshold voltage keeps its outline and pin shapes,
 so it keeps its wires. Unchanged cells are locked while the new and resized
-ones are legalised. Only the nets whose pins changed or moved lose their wires
-and are routed again. The detailed router routes again each net that has
-global-route guides, so every net that keeps its wires loses its guides. A
-net without guides cannot be moved either, so the route runs in rounds of
-eight passes. After each round, every signal net in a violation loses its
-wires and gets its guides back. The stage stops with an error after four
-rounds with violations left. A new cell can take the only access point of a
-neighbour's pin, and the router then stops on that pin (DRT-1231), so that
-pin's net is treated the same way and the round starts again.
+ones are legalised. Only the nets whose pins changed or moved lose their
+wires. Every net keeps its global-route guides, so the detailed router's
+first pass routes only the nets without wires, and its later passes can move
+any wire beside a violation.
 
-The rounds do not converge yet. On run 08 they left 357 and then 358
-violations on about 240 nets, and on run 09, with 12 nets to route, 278, 281
-and 281. The violations that a few rerouted nets leave are many times their
-number and do not move when their nets are routed again. On run 09's routed
-database, one untouched net (``net427``) that lost its wire and kept its
-guides, with every other wire kept, still ended with a short against VDD after
-two passes. A net routed again therefore finds no room among wires that the
-router cannot move. Giving back the guides of every net in a window around
-each changed cell, or routing every net again from its guides, are the next
-things to try. Run 09 needed no repair, so its final database did not depend
-on the rounds.
+The detailed route runs in a session of its own (``flow/eco_route.tcl``),
+which reads the database that the repair wrote. The router can stop on a pin
+for which it finds no access point (DRT-1231), also on a net that the repair
+did not touch. That attempt destroys the wire of the pin's net, writes the
+database back and ends, and the next attempt starts in a new session, at most
+eight in all. A second ``detailed_route`` in the same session starts from the
+markers of the stopped one and never gets below them. The stage fails when
+the route leaves any violation.
+
+On run 08's routed database, which needed repair, the stage made 10
+threshold swaps and 26 new or resized cells, and routed 56 nets again. The
+first attempt stopped on DRT-1231 at an untouched scan-enable pin, and the
+second ended with 0 violations after passes of 406, 12, 3, 2, 2 and 0. The
+sign-off groups of timing, electrical rules, routing, DRC and LVS passed on
+the result, with setup at SS +8.5 ps and hold at FF +2.1 ps (run 11). Runs
+09 and 10 needed no repair.
+
+Earlier versions of the stage cleared the guides of every kept net and routed
+in rounds within one session. They did not converge (run 08: 357 and then 358
+violations, run 09 with 12 nets forced: 278, 281 and 281), because a net
+without guides cannot be moved and because each round followed a stopped
+route in the same session.
+
+OpenROAD's own DRC check (``drt::check_drc``) finds markers on routed
+databases that the router's last pass reports clean: 203 on run 09's routed
+database (mostly end-of-line keep-out and spacing on M3, none on a supply
+net), and the same 292 on run 08's database before and after the ECO stage.
+The sign-off deck passes on its windows. These markers were not examined
+further.
 
 The stage writes ``6_1_fill.odb`` of the flow variant ``eco``, whose final
 report and GDS steps then run as for the base variant. It runs at the flow's

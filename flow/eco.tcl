@@ -149,99 +149,29 @@ if {[llength $new_cells]} {
   }
   puts "eco: [dict size $touched] nets to route again"
   global_route -end_incremental -allow_congestion
+  write_db $eco_dir/eco_placed.odb
 
-  proc route_again {net guides} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    if {![llength [$net getGuides]] && [dict exists $guides [$net getName]]} {
-      foreach guide [dict get $guides [$net getName]] {
-        odb::dbGuide_create $net {*}$guide
-      }
-    }
-  }
-
-  # The router cannot move a wire whose net has no guides, so a new net whose guides are full of kept wires is
-  # routed through them as a short (run 08: 379 violations on 249 nets, the same from the 5th pass to the 64th).
-  # After each round the nets of the violations lose their wires and get their guides back, and the router starts
-  # again. A new cell can also take the only access point of an untouched neighbour's pin, and the router then stops
-  # on that pin (DRT-1231). That net is treated the same way.
-  set drc_report $eco_dir/eco_route_drc.rpt
-  set guides [dict create]
-  for {set round 1} {1} {incr round} {
-    # The detailed router routes again every net that has guides, on top of its old wires. The database keeps the
-    # guides of global route for every net, so each net that has its wires drops them here.
-    set kept 0
-    foreach net [$block getNets] {
-      if {[$net getWire] eq "NULL"} {
-        continue
-      }
-      incr kept
-      if {[llength [$net getGuides]]} {
-        if {![dict exists $guides [$net getName]]} {
-          dict set guides [$net getName] [lmap guide [$net getGuides] {
-            list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]}]
-        }
-        $net clearGuides
-      }
-    }
-    puts "eco: round $round, $kept nets keep their wires"
-
-    for {set attempt 1} {1} {incr attempt} {
-      file delete $drc_report
-      utl::teeStringBegin
-      set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1} message]
-      set output [utl::teeStringEnd]
-      if {!$failed} {
-        break
-      }
-      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-      if {$attempt > 8 || ![llength $pins]} {
-        error "eco: detailed route failed in round $round, attempt $attempt: $message"
-      }
-      foreach {line pin} $pins {
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
-          error "eco: DRT-1231 on $pin, which has no net"
-        }
-        puts "eco: round $round attempt $attempt stopped at $pin, routing [$net getName] again"
-        route_again $net $guides
-      }
-    }
-
-    if {![file exists $drc_report]} {
-      error "eco: the detailed router wrote no $drc_report in round $round"
-    }
-    set file [open $drc_report]
-    set violations [read $file]
-    close $file
-    set nets [dict create]
-    foreach {match name} [regexp -all -inline {net:(\S+)} $violations] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        error "eco: violation on $name, which is not a net"
-      }
-      if {[$net getSigType] ni {POWER GROUND}} {
-        dict set nets $name $net
-      }
-    }
-    set count [regexp -all {violation type:} $violations]
-    puts "eco: round $round left $count violations on [dict size $nets] signal nets"
-    if {$count == 0} {
+  # detailed route in sessions of its own
+  # A detailed_route that stops on an error leaves its violation markers in the session, and a second call there
+  # starts from them and never gets below them (run 08: 296 from the 4th pass to the 64th). Each attempt therefore
+  # reads the database in a new session. Status 3 means that the router stopped on a pin without an access point
+  # and that the attempt wrote the database back without that net's wires.
+  set route_script [file join [file dirname [info script]] eco_route.tcl]
+  for {set attempt 1} {1} {incr attempt} {
+    puts "eco: route attempt $attempt"
+    if {![catch {exec openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) $route_script >@ stdout 2>@ stderr}]} {
       break
     }
-    if {$round >= 4 || ![dict size $nets]} {
-      error "eco: $count routing violations after round $round"
-    }
-    dict for {name net} $nets {
-      route_again $net $guides
+    lassign $::errorCode class pid status
+    if {$class ne "CHILDSTATUS" || $status != 3 || $attempt >= 8} {
+      error "eco: detailed route failed in attempt $attempt ($::errorCode)"
     }
   }
+} else {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  orfs_write_db $eco_dir/6_1_fill.odb
 }
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $eco_dir/6_1_fill.odb
 orfs_write_sdc $eco_dir/6_1_fill.sdc

@@ -177,7 +177,7 @@ IW_FINAL_GDS := $(IW_ECO_RESULTS)/6_final.gds
 IW_ECO_BUS := $(IW_WORK)/eco_bus
 
 final: routed
-	$(call stage,final,routed,$(IW_ROOT)/flow/eco.tcl $(IW_ROOT)/flow/m7_bus_timing.tcl $(IW_ROOT)/flow/m7_tracks.tcl $(IW_ROOT)/flow/m7_bus_fill.tcl \
+	$(call stage,final,routed,$(IW_ROOT)/flow/eco.tcl $(IW_ROOT)/flow/eco_route.tcl $(IW_ROOT)/flow/m7_bus_timing.tcl $(IW_ROOT)/flow/m7_tracks.tcl $(IW_ROOT)/flow/m7_bus_fill.tcl \
 	  $(IW_ROOT)/scripts/m7_bus_spef.py $(IW_STAGE_REPORTS),$(IW_FINAL_GDS), \
 	  rm -rf $(IW_ECO_RESULTS) $(IW_ECO_LOGS) $(IW_ECO_BUS) && mkdir -p $(IW_ECO_BUS) && \
 	  { IW_ODB=$(IW_RESULTS)/6_final.odb IW_M7_CASE=filled IW_M7_OUT=$(IW_ECO_BUS) IW_SLOW_LIBS="$(M7_BUS_LIBS)" \
