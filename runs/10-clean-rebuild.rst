@@ -78,8 +78,14 @@ at FF, IR drop 2.80% on VDD and 1.71% on VSS, power 46.37 mW, cell area
 8,026.4 um2 and 433,068 um of wire. ``runs/signoff.csv`` was written again by
 the ``--record`` run and did not change.
 
-Every own check passed on the same databases, and each refused its bad input,
-as listed in ``release-1.0.1.rst``.
+Every own check passed on the same databases, and each fault case that
+``make signoff`` runs was refused, as listed in ``release-1.0.1.rst``.
+
+Commit ba6d61b changed the ECO stage's route after the release. In the same
+clone, ``make signoff`` at that commit ran the final stage again, which took
+the early exit and wrote a final database identical byte for byte to this
+run's, then the ``signoff`` run (SIGNOFF PASS, 29 passed) and the own checks,
+which all passed and refused their bad inputs, in 30 minutes.
 
 What was not done
 -----------------

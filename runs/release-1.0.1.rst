@@ -52,16 +52,20 @@ The own checks of ``make signoff`` on the same databases::
    PASS model check ss: 6 figures
    PASS model check ff: 6 figures
 
-Each fault case was refused: the rotated memory and the cut scan input
-(floorplan), the wire on a reserved track, the all-SLVT database, the swapped
-scan inputs, the unreset valid, the bus coupling scaled by 200, the blanket M7
-obstruction in the abstract, and the FF model read as SS.
+Each fault case of ``make signoff`` was refused: the wire on a reserved
+track, the all-SLVT database, the swapped scan inputs, the unreset valid, the
+bus coupling scaled by 200, the blanket M7 obstruction in the abstract, and
+the FF model read as SS. The floorplan check's fault cases (a rotated memory
+and a cut scan input) belong to ``make ci``, and CI on a clean clone of
+commit fe44a7b saw the check refuse both.
 
 What is left
 ------------
 
-- The ECO stage's routing rounds have not converged on any run. Neither
-  release needed them, since the routed database had nothing to repair.
+- The ECO stage's routing rounds had not converged on any run at this
+  commit. Neither release needed them, since the routed database had nothing
+  to repair. The route was changed after the release
+  (``11-eco-on-run08.rst``).
 - The block leaves the top 0.2% of the 3% IR-drop budget on VDD.
 - Hold inside the block has 2.4 ps of margin at FF, and the block has not
   been timed flat inside a top.

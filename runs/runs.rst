@@ -169,6 +169,16 @@ record of each run that decided something sits beside this table.
      - 0 (router and deck)
      - 8,026 (53%)
      - ``10-clean-rebuild.rst``
+   * - 11
+     - ba6d61b, ECO stage on run 08's routed database
+     - ECO repair and route, GDS, sign-off of timing, electrical, routing, DRC and LVS
+     - +8.5
+     - 0
+     - +2.1
+     - 0
+     - 0 (router and deck)
+     - 7,895 (53%)
+     - ``11-eco-on-run08.rst``
 
 Cell area from the clock tree on is the flow's design area, memories included.
 From run 04 on, slack is the sign-off command's, with extracted parasitics.

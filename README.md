@@ -70,10 +70,12 @@ its bad input. Release 1.0 ([runs/release-1.0.rst](runs/release-1.0.rst)) had
 reused run 09's stages, and the rebuild gave the same databases.
 
 The ECO stage found no violation on the routed database in its own view, so
-the final database is the routed one. Its routing rounds, needed
-only when it has to repair, have not yet converged on any run (281 violations
-left after four rounds on run 09), so a later change that needs an ECO
-cannot rely on them.
+the final database is the routed one. After the release, its route was
+changed to run each attempt in a new session with every net's guides kept.
+On run 08's database, which needed repair, it then routed 56 nets to 0
+violations, and the groups of `signoff` that judge timing, electrical rules,
+routing, DRC and LVS passed on the result
+([runs/11-eco-on-run08.rst](runs/11-eco-on-run08.rst)).
 
 The IR drop leaves the top 0.2% of VDD's 3% and 1.29% of VSS's, which the
 chip's own grid must stay within (see [doc/integration.rst](doc/integration.rst)).
