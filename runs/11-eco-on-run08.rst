@@ -82,8 +82,8 @@ and GDS and run 08's netlist given by ``-D``) passed every group::
    PASS  clocks       13 of 13 items passed, 723 s
    figures: cell_area_um2=7894.9 wire_length_um=4.3448e+05 setup_slack_ns=0.008504 hold_slack_ns=0.002068
 
-Setup at SS went from +5.3 to +8.5 ps and hold at FF from -0.5 to +2.1 ps,
-in both modes.
+Setup at SS went from +5.3 to +8.5 ps, and hold at FF from -0.5 ps in
+``func`` and -0.2 ps in ``shift`` to +2.1 ps in both.
 
 On run 09's routed database the changed stage found nothing to repair and
 wrote a database identical byte for byte to its input, as before.
@@ -91,8 +91,12 @@ wrote a database identical byte for byte to its input, as before.
 What was not done
 -----------------
 
-Run 08's database is not the release, and its IR drop (3.06% on VDD) still
-fails, so only the groups named above were signed off on the ECO result.
+Run 08's database is not the release. Its grid gave 3.06% of IR drop on VDD
+in its own sign-off, over the specification's 3%, and an ECO does not change
+the grid, so only the groups named above were run on the ECO result. The M7
+bus check (``make m7-bus-timing``) was not run on it either; the stage's own
+view, which holds the same bus coupling, read +5.3 ps of setup after the
+repair.
 OpenROAD's standalone DRC check found the same 292 markers on run 08's
 database before and after the stage, and the router none. Those markers were
 not examined.
