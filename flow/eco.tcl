@@ -6,7 +6,6 @@ load_design 6_final.odb 6_final.sdc
 set eco_dir $::env(IW_ECO_RESULTS)
 file mkdir $eco_dir
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 
 proc eco_report {label} {
