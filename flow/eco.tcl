@@ -1,31 +1,62 @@
-# timing and transition repair on the routed database
+# timing and transition repair on the routed database, one round of the final stage (flow/eco.sh)
 # Unchanged cells keep their place and their wires. Only the nets of new, resized or moved cells lose their wires and
-# are routed again, so that the detailed router starts from the routed block.
+# are routed again, so that the detailed router starts from the routed block. The round reads its database, the
+# parasitics and the guides from the previous round, or from the routed stage in the first round.
+# The constraints come after the parasitics, so the flow's loader reads an empty SDC here.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+set results_dir $::env(RESULTS_DIR)
+set ::env(RESULTS_DIR) [file dirname $::env(IW_ECO_INPUT)]
+load_design [file tail $::env(IW_ECO_INPUT)] [file tail $::env(IW_ECO_INPUT_SDC)]
+set ::env(RESULTS_DIR) $results_dir
 set eco_dir $::env(IW_ECO_RESULTS)
 file mkdir $eco_dir
 set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
+set setup_margin $::env(IW_ECO_SETUP_MARGIN)
+
+# The flow's constraints leave scan_en free with a shift budget (flow/flow_scan_enable.sdc), so that the scan inputs
+# keep their hold checks. Setup is repaired and judged with scan_en at 0, as in the func mode and the M7 bus check,
+# and hold with scan_en free, as in both modes together.
+proc func_view {on} {
+  if {$on} {
+    set_case_analysis 0 [get_ports scan_en]
+  } else {
+    unset_case_analysis [get_ports scan_en]
+  }
+}
 
 proc eco_report {label} {
-  foreach corner {slow fast} {
-    foreach side {max min} {
+  foreach {view side name} {1 max setup 0 min hold} {
+    func_view $view
+    foreach corner {slow fast} {
       set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -endpoint_path_count 1]
       set slack [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
-      puts [format "eco %-6s %-4s %-5s worst %.1f ps" $label $corner [expr {$side eq "max" ? "setup" : "hold"}] $slack]
+      puts [format "eco %-6s %-4s %-5s worst %.1f ps" $label $corner $name $slack]
     }
   }
   puts "eco $label: [sta::max_slew_violation_count] transition, [sta::max_capacitance_violation_count] capacitance violations"
 }
 
 # routed parasitics
-# They come from extractions in sessions of their own: with OpenRCX run in this session before the repair, the
-# detailed router met millions of violations. Setup at the slow corner is repaired with the top's buses on every
-# reserved M7 track, their coupling counted twice (the M7 bus check's late view), and hold with the tracks empty.
+# They come from extractions in sessions of their own (flow/m7_bus_timing.tcl, as in the M7 bus check): with OpenRCX
+# run in this session before the repair, the detailed router met millions of violations. The slow corner has the
+# top's buses on every reserved M7 track, their coupling counted twice on late paths and not at all on early ones, as
+# in the M7 bus check; the fast corner, where hold binds, has the tracks empty.
 read_spef -corner slow -max $::env(IW_ECO_BUS_SPEF)
-read_spef -corner slow -min $::env(RESULTS_DIR)/6_final.spef
-read_spef -corner fast $::env(RESULTS_DIR)/6_final.spef
+read_spef -corner slow -min $::env(IW_ECO_BUS_EARLY_SPEF)
+read_spef -corner fast $::env(IW_ECO_HOLD_SPEF)
+
+# The flow's constraints are read afresh, after the parasitics, as the sign-off command and the M7 bus check read
+# theirs: they choose the port budgets' reference register by its clock arrival on the extracted wires. The SDC
+# written with the routed database keeps the register chosen on estimated wires after the clock tree (run 12: 8.7 ps
+# apart at the worst endpoint).
+set ::clock_tree_built 1
+read_sdc $::env(IW_FLOW_SDC)
+set_propagated_clock [all_clocks]
+set reference [lsearch -exact $::outside -reference_pin]
+if {$reference < 0} {
+  error "eco: the constraints gave the port budgets no reference register ($::outside)"
+}
+puts "eco: port budgets count from [get_full_name [lindex $::outside $reference+1]]"
 
 # The flow gives the memories' clock pins 15 ps more hold uncertainty for repair on estimated wires. Here the wires
 # are extracted, so those pins go back to the constraints' 10 ps.
@@ -34,12 +65,17 @@ set_clock_uncertainty -hold 10 [get_pins -of_objects [get_cells -filter "ref_nam
 
 eco_report before
 
-# A routed database without a violation in this view is the final one as it is, fill included.
-if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && [sta::max_slew_violation_count] == 0
+# A routed database that meets the setup margin in the func view and has no hold, transition or capacitance violation
+# in this view is this round's result as it is, fill included.
+func_view 1
+set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+func_view 0
+if {$setup_worst >= $setup_margin && [sta::worst_slack_cmd min] >= 0 && [sta::max_slew_violation_count] == 0
     && [sta::max_capacitance_violation_count] == 0} {
-  puts "eco: nothing to repair, the routed database is the final one"
+  puts "eco: nothing to repair, the database is this round's result"
   orfs_write_db $eco_dir/6_1_fill.odb
   orfs_write_sdc $eco_dir/6_1_fill.sdc
+  file copy -force $::env(IW_ECO_GUIDES) $eco_dir/route.guide
   exit
 }
 
@@ -52,15 +88,20 @@ foreach inst [$block getInsts] {
 # the guides of global route are the incremental router's starting point
 remove_fillers
 if {![grt::have_routes]} {
-  read_guides $::env(RESULTS_DIR)/route.guide
+  read_guides $::env(IW_ECO_GUIDES)
 }
 global_route -start_incremental
 
-# transitions first, then hold, then setup
+# transitions first, then hold, then setup in the func view, then hold again, since faster cells on the setup paths
+# can take hold slack
 # The hold margin is small because this view reads hold about 3 ps worse than sign-off (run 08: -3.3 against -0.5 ps).
+# The setup margin is the specification's target in the bus view plus the step that routing the changed nets adds.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 2 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
-repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+func_view 1
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+func_view 0
+repair_timing -hold -hold_margin 2 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 eco_report after
 
 # A cell swapped to another threshold voltage keeps its outline and pin shapes, so its wires stay.
@@ -148,6 +189,7 @@ if {[llength $new_cells]} {
   }
   puts "eco: [dict size $touched] nets to route again"
   global_route -end_incremental -allow_congestion
+  write_guides $eco_dir/route.guide
   write_db $eco_dir/eco_placed.odb
 
   # detailed route in sessions of its own
@@ -171,6 +213,7 @@ if {[llength $new_cells]} {
   global_connect
   check_placement -verbose
   orfs_write_db $eco_dir/6_1_fill.odb
+  file copy -force $::env(IW_ECO_GUIDES) $eco_dir/route.guide
 }
 
 orfs_write_sdc $eco_dir/6_1_fill.sdc

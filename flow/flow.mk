@@ -173,20 +173,18 @@ IW_ECO_LOGS := $(IW_WORK)/logs/asap7/iw/eco
 IW_FINAL_ODB := $(IW_ECO_RESULTS)/6_final.odb
 IW_FINAL_GDS := $(IW_ECO_RESULTS)/6_final.gds
 
-# the M7 bus check's late parasitics of the routed database, for the ECO's setup view
+# the M7 bus check's extractions of each ECO round's input
 IW_ECO_BUS := $(IW_WORK)/eco_bus
 
 final: routed
-	$(call stage,final,routed,$(IW_ROOT)/flow/eco.tcl $(IW_ROOT)/flow/eco_route.tcl $(IW_ROOT)/flow/m7_bus_timing.tcl $(IW_ROOT)/flow/m7_tracks.tcl $(IW_ROOT)/flow/m7_bus_fill.tcl \
+	$(call stage,final,routed,$(IW_ROOT)/flow/eco.sh $(IW_ROOT)/flow/eco.tcl $(IW_ROOT)/flow/eco_route.tcl \
+	  $(IW_ROOT)/flow/m7_bus_timing.tcl $(IW_ROOT)/flow/m7_tracks.tcl $(IW_ROOT)/flow/m7_bus_fill.tcl \
 	  $(IW_ROOT)/scripts/m7_bus_spef.py $(IW_STAGE_REPORTS),$(IW_FINAL_GDS), \
-	  rm -rf $(IW_ECO_RESULTS) $(IW_ECO_LOGS) $(IW_ECO_BUS) && mkdir -p $(IW_ECO_BUS) && \
-	  { IW_ODB=$(IW_RESULTS)/6_final.odb IW_M7_CASE=filled IW_M7_OUT=$(IW_ECO_BUS) IW_SLOW_LIBS="$(M7_BUS_LIBS)" \
-	    IW_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules IW_BUS_COUPLING_FACTOR=2 PYTHON_EXE=$(PYTHON_EXE) \
-	    openroad -exit -no_init -no_splash -threads 4 $(IW_ROOT)/flow/m7_bus_timing.tcl > $(IW_ECO_BUS)/filled.log 2>&1 \
-	    || { tail -5 $(IW_ECO_BUS)/filled.log; exit 1; }; } && \
-	  grep -h '^m7 bus filled: worst' $(IW_ECO_BUS)/filled.log && \
-	  $(ORFS) run RUN_SCRIPT=$(IW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco IW_ECO_RESULTS=$(IW_ECO_RESULTS) \
-	    IW_ECO_BUS_SPEF=$(IW_ECO_BUS)/filled_late.spef > /dev/null && \
+	  rm -rf $(IW_ECO_RESULTS) $(IW_ECO_LOGS) $(IW_ECO_BUS) $(IW_LOGS)/7_eco*.log && mkdir -p $(IW_ECO_BUS) && \
+	  IW_RESULTS=$(IW_RESULTS) IW_LOGS=$(IW_LOGS) IW_ECO_RESULTS=$(IW_ECO_RESULTS) IW_ECO_BUS=$(IW_ECO_BUS) \
+	    IW_SLOW_LIBS="$(M7_BUS_LIBS)" \
+	    IW_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules PYTHON_EXE=$(PYTHON_EXE) \
+	    $(IW_ROOT)/flow/eco.sh $(ORFS) > $(IW_LOGS)/7_eco.log 2>&1 || { tail -20 $(IW_LOGS)/7_eco.log; exit 1; } && \
 	  cp $(IW_ECO_RESULTS)/6_1_fill.sdc $(IW_ECO_RESULTS)/6_final.sdc && \
 	  $(ORFS) FLOW_VARIANT=eco do-6_report do-gds)
 	@grep -h -E '^eco' $(IW_LOGS)/7_eco.log

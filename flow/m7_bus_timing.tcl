@@ -51,8 +51,9 @@ if {$case eq "filled"} {
 suppress_message RCX 114
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(IW_RCX_RULES) -max_res 0 -coupling_threshold 0.0001
+# Only this case's files are removed: the other case can run beside this one in the same folder.
 set spef $out/$case.spef
-file delete $spef $out/filled_late.spef $out/filled_early.spef
+file delete $spef {*}[expr {$case eq "filled" ? [list $out/filled_late.spef $out/filled_early.spef] : {}}]
 write_spef $spef
 if {![file exists $spef]} {
   error "m7 bus: extraction wrote no $spef"
@@ -69,17 +70,26 @@ if {$case eq "filled"} {
 }
 
 # func at the slow corner
+# The parasitics are read before the constraints, as the sign-off command reads its SDC on the extracted layout: the
+# constraints choose the port budgets' reference register by its clock arrival, which must count the wires. Read
+# before the parasitics, they chose it on pin loads alone (run 12's final database, tracks empty: -0.9 ps, against
+# +7.7 ps read after them and the sign-off command's +9.0 ps).
 set ::clock_tree_built 1
 cd $::env(IW_ROOT)
-read_sdc constraints/iw_func.sdc
-set_propagated_clock [all_clocks]
 if {$case eq "filled"} {
   read_spef -max $out/filled_late.spef
   read_spef -min $out/filled_early.spef
 } else {
   read_spef $spef
 }
+read_sdc constraints/iw_func.sdc
+set_propagated_clock [all_clocks]
 report_parasitic_annotation
+set reference [lsearch -exact $::outside -reference_pin]
+if {$reference < 0} {
+  error "m7 bus: the constraints gave the port budgets no reference register ($::outside)"
+}
+puts "m7 bus $case: port budgets count from [get_full_name [lindex $::outside $reference+1]]"
 
 set worst [sta::worst_slack_cmd max]
 set total [sta::total_negative_slack_cmd max]
