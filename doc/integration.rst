@@ -8,15 +8,16 @@ block belongs to the top, and the supply enters on M7 straps that the top
 continues beyond the block's north and south edges. Its behaviour at the ports
 is given in "Interface of the instruction window".
 
-Measured figures name their run. Run 12 is the RTL of commit 693ea9e with the
-flow of commit 18af7a0, built from an empty build folder, routed, repaired by
-the ECO stage, and taken through the ``signoff`` command with extracted
-parasitics and 5% OCV. The figures and hand-off views come from its final
-database. Run 12 is not released: with the top's buses on the reserved M7
-tracks its setup at SS is -6.4 ps (see M7 reservation), and release 1.0.1,
-whose figures these replace, remains the signed-off block. The outline, the pins and the M7 straps
-have not changed since run 09, and the tables that give them name that run. Every figure that passes through a memory rests
-on the kit's typical-only memory view and is an estimate.
+Measured figures name their run. Run 13 is the RTL of commit 693ea9e with the
+flow of commit dd84a15, built from an empty build folder, routed, repaired by
+the ECO stage in two rounds, and taken through the ``signoff`` command with
+extracted parasitics and 5% OCV. It is release 1.1, and its final database
+gives the figures and hand-off views below. Its stages up to the routed
+database repeat run 12's, so the figures of the clock tree on estimated wires
+name both runs. The outline, the pins and the M7 straps have not changed
+since run 09, and the tables that give them name that run. Every figure that
+passes through a memory rests on the kit's typical-only memory view and is an
+estimate.
 
 Clock and reset
 ---------------
@@ -32,7 +33,7 @@ The top balances its own clock tree against the block's insertion delay,
 which the Liberty views carry as minimum and maximum clock-tree-path arcs on
 ``clk``.
 
-.. list-table:: Clock at the ``clk`` pin, run 12
+.. list-table:: Clock at the ``clk`` pin, run 13
    :header-rows: 1
 
    * - Figure
@@ -48,21 +49,22 @@ which the Liberty views carry as minimum and maximum clock-tree-path arcs on
      - 202.5
      - 170.3
    * - Largest departure of a port register from the mean, ``func`` (ps)
-     - 62.2
+     - 62.3
      - 56.6
-     - 53.3
+     - 53.4
    * - ``clk`` input capacitance, Liberty view (fF)
      - 16.3
      - 16.6
      - 17.2
 
-The worst slew at a register clock pin is 55.5 ps at TT (run 12). The
+The worst slew at a register clock pin is 55.5 ps at TT (run 13). The
 largest departure from the mean is at ``u_entry_array.g_row[9].dst[15]``,
-behind the row 9 clock gate, and lies 0.3 ps inside the specification's
-62.5 ps at SS.
+behind the row 9 clock gate, and lies 0.2 ps inside the specification's
+62.5 ps at SS. Its cause is a detour of one clock net in global route
+(see What was not checked).
 
 The memories are clocked ahead of the registers that write them, by 17 to
-62 ps at FF on estimated wires (run 12), so that their 50 ps of hold is met
+62 ps at FF on estimated wires (runs 12 and 13), so that their 50 ps of hold is met
 without buffers. Their clock pins are internal, and the top sees only the
 port registers' arrival.
 
@@ -80,7 +82,7 @@ budget within one cycle, which leaves 1,250 ps less that budget from ``rst_n``
 falling at the pin to the output. The table gives the slowest output of each
 group.
 
-.. list-table:: Reset, mode ``func``, SS, run 12
+.. list-table:: Reset, mode ``func``, SS, run 13
    :header-rows: 1
 
    * - Path from ``rst_n`` falling
@@ -118,9 +120,9 @@ The budgets are the specification's. They count from the clock's arrival at
 the block's registers, so the top times its side of each path against the
 block's Liberty view, which carries that arrival. In the hand-off constraints
 the reference is the clock pin of the register nearest the mean arrival at SS
-on the routed block, ``u_issue.issue_payload[29]$_DFFE_PP_/CLK`` in
+on the routed block, ``u_entry_array.g_row[8].latency[2]$_DFF_P_/CLK`` in
 ``func`` and ``u_dispatch.payload_data[41]$_DFFE_PP_/CLK`` in ``shift``
-(run 12). The block's own sign-off assumes inputs driven by
+(run 13). The block's own sign-off assumes inputs driven by
 ``BUFx4_ASAP7_75t_L`` and outputs loaded with 5 fF.
 
 .. list-table::
@@ -180,7 +182,7 @@ budget is the time that the top's side of the path may take. Every port also
 has a minimum of 0 ps, so an input must hold until the clock reaches the
 reference register, and an output of the block does not change before then.
 
-.. list-table:: Worst slack of sign-off, run 12 (ps)
+.. list-table:: Worst slack of sign-off, run 13 (ps)
    :header-rows: 1
 
    * - Mode
@@ -190,9 +192,9 @@ reference register, and an output of the block does not change before then.
      - FF
    * - ``func``
      - Setup
-     - +9.0
-     - +141.0
-     - +202.8
+     - +16.8
+     - +140.9
+     - +203.0
    * - ``func``
      - Hold
      - +19.4
@@ -200,18 +202,18 @@ reference register, and an output of the block does not change before then.
      - +3.4
    * - ``func``
      - Setup at the outputs
-     - +173.8
-     - +249.5
-     - +293.4
+     - +173.9
+     - +249.6
+     - +293.2
    * - ``func``
      - Hold at the outputs
      - +73.5
      - +47.5
-     - +32.4
+     - +32.2
    * - ``shift``
      - Setup
-     - +3,321.9
-     - +3,481.8
+     - +3,327.8
+     - +3,481.9
      - +3,555.9
    * - ``shift``
      - Hold
@@ -324,11 +326,11 @@ the block has 2,425 of them (*i* = 0 to 2,424). The top owns every track with
 *i* mod 3 equal to 0, that is x = 0.016 + 0.192 *k* um, 809 tracks in all.
 The block puts no wire, via or pin on those tracks, or within the minimum
 spacing of a minimum-width wire on them, over its whole height, and its
-database carries a one-track routing blockage on each. In run 12 none of the
-block's 754 M7 shapes breaks this, in the GDS or in the abstract.
+database carries a one-track routing blockage on each. In run 13 none of the
+block's 752 M7 shapes breaks this, in the GDS or in the abstract.
 
-The block's own M7 signal wiring (4,068 um in run 12) runs on the free tracks
-between the straps. The abstract obstructs it with 298 rectangles that follow
+The block's own M7 signal wiring (4,067 um in run 13) runs on the free tracks
+between the straps. The abstract obstructs it with 296 rectangles that follow
 those wires and their via pads, so each reserved track is open from the
 south edge to the north edge. The top routes over the block on the reserved
 tracks only.
@@ -339,13 +341,12 @@ or in MY or R180 with its east edge 0.016 um east of one. The block's other
 M7 tracks and its straps then lie on the top's M7 tracks as well.
 
 With a minimum-width wire on every reserved track, the top's buses couple
-into 4,349 block nets (1,212 fF in all), and 254 of these have M7 wire beside
+into 4,347 block nets (1,211.9 fF in all), and 254 of these have M7 wire beside
 a reserved track. With that coupling counted twice on late paths, the
-block's worst setup slack at SS is -6.4 ps, at
-``u_entry_array.ready0[17]``, against -0.9 ps with the tracks empty in the
-same extraction (run 12, ``make m7-bus-timing``). Run 12 therefore misses
-setup with the top's buses in place, and this figure is open. Run 09 met it
-with +6.4 ps.
+block's worst setup slack at SS is +11.2 ps, at ``u_wakeup.wake_tag[18]``, against +14.9 ps
+with the tracks empty in the same extraction (run 13,
+``make m7-bus-timing``). The specification's target is +5 ps. Run 12 missed
+it with -6.4 ps, and run 09 met it with +6.4 ps.
 
 Supply
 ------
@@ -394,7 +395,7 @@ chip as a whole, and the drops of the top's grid up to the strap ends and of
 the block add. The top's grid may take the part of each rail's 3% that the
 block leaves.
 
-.. list-table:: Static IR drop inside the block, TT, run 12
+.. list-table:: Static IR drop inside the block, TT, run 13
    :header-rows: 1
 
    * - Rail
@@ -427,7 +428,7 @@ Power is taken over the testbench's sustained workload (1,022 cycles of
 ``func``, with switching activity from a simulation of the block's netlist
 without cell delays. Glitch power is therefore left out.
 
-.. list-table:: Power in the sustained workload, TT, run 12
+.. list-table:: Power in the sustained workload, TT, run 13
    :header-rows: 1
 
    * - Part
@@ -441,7 +442,7 @@ without cell delays. Glitch power is therefore left out.
    * - Clock tree
      - 3.52
    * - Total
-     - 46.02
+     - 46.03
 
 Leakage is 0.12 mW of the total, and the workload takes 58.8 nJ.
 
@@ -473,7 +474,7 @@ horizontal band of the core, so that it starts and ends at the west edge. Its
 order follows the clock leaves, so the flop order within a chain is that of
 the netlist in the hand-off views and of no simpler rule.
 
-.. list-table:: Chain lengths, run 12
+.. list-table:: Chain lengths, run 13
    :header-rows: 1
 
    * - Chains
@@ -554,7 +555,7 @@ There is one SPEF, because the kit's extraction rules hold a single process
 corner. The hand-off SDC files leave on-chip variation, driving cells and
 loads to the top.
 
-.. list-table:: Liberty against static timing of the block, run 12 (ps)
+.. list-table:: Liberty against static timing of the block, run 13 (ps)
    :header-rows: 1
 
    * - Port
@@ -572,7 +573,7 @@ loads to the top.
    * - ``ret_valid[0]``
      - Clock to output
      - 549.5
-     - 549.0
+     - 549.1
      - 338.4
      - 338.0
    * - ``iss_payload[0]``
@@ -583,26 +584,26 @@ loads to the top.
      - 226.4
    * - ``disp_valid[0]``
      - Setup
-     - 337.6
-     - 337.6
-     - 201.3
-     - 201.3
+     - 337.5
+     - 337.5
+     - 201.2
+     - 201.2
    * - ``cmpl_valid[0]``
      - Setup
-     - 229.2
-     - 229.2
+     - 228.9
+     - 228.9
      - 78.9
      - 78.9
    * - ``late_tag[0]``
      - Setup
-     - 269.1
-     - 269.1
+     - 266.1
+     - 266.1
      - 185.3
      - 185.3
 
 The model check passes within 3 ps or 0.5%, whichever is larger, on every
-figure (run 12). The abstract check finds every signal pin and strap of the
-run 12 abstract in the GDS within 0.002 um, with no metal shape outside a pin
+figure (run 13). The abstract check finds every signal pin and strap of the
+run 13 abstract in the GDS within 0.002 um, with no metal shape outside a pin
 or an obstruction.
 
 Rebuilding the views
@@ -648,9 +649,11 @@ abstract lacks an obstruction on any of M1 to M6, a class or a size, or has
 a supply shape off M7. It prints the reference register of each mode's
 budgets.
 
-From an empty ``build/`` at eight threads, ``make final`` took 94 minutes,
-the ``signoff`` run 16 more and ``make handoff`` 11, beside a second
-``signoff`` run (run 12, commit 18af7a0).
+From an empty ``build/`` at eight threads, ``make final`` took 177 minutes,
+of which detailed routing took 64 and the two ECO rounds 70. The ``signoff``
+run took 17 minutes more and the own checks 17, and ``make handoff`` took 14
+minutes beside them (run 13, commit dd84a15). Run 12, with one ECO round,
+took 94 minutes for ``make final`` on another machine.
 
 The views of another database are built by naming it, for example the routed
 database ahead of the ECO stage:
@@ -732,9 +735,9 @@ broadcast and can be dropped.
 What was not checked
 --------------------
 
-The ``signoff`` run on the final database of run 12 ends in SIGNOFF PASS, but
-setup is not met with the top's buses on the reserved tracks (see M7
-reservation). The figures above leave out the following:
+The ``signoff`` run on the final database of run 13 ends in SIGNOFF PASS, and
+every own check of ``make signoff`` passes. The figures above leave out the
+following:
 
 - The Liberty views were compared with static timing of the block only on
   setup and clock to output of six ports at SS and FF. Hold constraints and
@@ -742,10 +745,11 @@ reservation). The figures above leave out the following:
 - The FF clock-to-output arcs come from the filled extraction and were up to
   14.4 ps longer than with the tracks empty in run 09, so hold at the top on
   paths from the block's outputs can be optimistic by about that much. This
-  difference was not measured again on run 12.
-- The worst port register lies 0.3 ps inside the specification's skew limit
+  difference was not measured again on runs 12 and 13.
+- The worst port register lies 0.2 ps inside the specification's skew limit
   at SS (see Clock and reset), and a top that reads the block's clock tree
-  differently may see it outside.
+  differently may see it outside. Its cause, a detour of one clock net in
+  global route, is known and not mended.
 - The Liberty arcs hold no on-chip variation, and every figure through a
   memory is an estimate from its typical-only view.
 - The block was not timed flat inside a top. Hold inside it has 3.4 ps of
@@ -756,11 +760,11 @@ reservation). The figures above leave out the following:
 - Pin access from a top-level router was not tried on the abstract.
 - The abstract holds no antenna figures. The kit has no antenna rules, so
   sign-off checked none.
-- The DRC deck ran on 39 of the die's 192 windows, and 27,483 markers in 14
+- The DRC deck ran on 39 of the die's 192 windows, and 27,489 markers in 14
   rules that stock blocks also break were not judged. LVS traced the metal to
   the cells' pins without extracting devices, because the kit has no LVS
   deck, and the memories are black boxes in both.
 - Equivalence was checked with ``scan_en`` at 0 only. The scan shift
-  simulation shifts a pattern through the eight chains of the run 12 netlist
+  simulation shifts a pattern through the eight chains of the run 13 netlist
   (6,079 bits) with cells modelled from Liberty, without timing.
 - Power leaves out glitches and counts each memory at 3 mW.

@@ -362,7 +362,7 @@ section "Memories". The free-running registers have a subtree of their own,
 which the tree builder leaves about 17 ps ahead of the gated registers at SS.
 A ``BUFx16f`` at its root closes a gap of more than 10 ps, but the gap is
 measured only after the memories are hung on it, because their taps load its
-trunk. In run 12 the taps turned the gap into 4.9 ps the other way, and no
+trunk. In runs 12 and 13 the taps turned the gap into 4.9 ps the other way, and no
 balance buffer was inserted.
 
 Reset
@@ -394,7 +394,7 @@ other, and the flops of a group are taken nearest first. A scan hop inside one
 leaf has never needed a hold buffer, while two thirds of the hops between
 leaves did. The order cuts the hops between leaves from 3,673 to 897 and
 doubles the Manhattan distance between successive flops, from 11.8 mm to
-24.2 mm (run 12). Chain *c* runs from ``scan_in[c]`` to
+24.2 mm (runs 12 and 13). Chain *c* runs from ``scan_in[c]`` to
 ``scan_out[c]``. At about 5,200 flops a chain holds about 650 (estimate), and
 a full load takes 6.5 us at 100 MHz. ``SDFHx1`` has only a QN output, so every
 stage inverts. The synchroniser flops and the memories are not on the chains.
@@ -461,7 +461,7 @@ the free-running tree that arrives earlier by the shortfall plus 15 ps, and by
 at most 100 ps. Only taps whose net passes within 40 um of the buffer qualify,
 so the stub stays short, and the four best predictions are timed.
 
-.. list-table:: Memory clock against its writers, FF, estimated wires, run 12
+.. list-table:: Memory clock against its writers, FF, estimated wires, runs 12 and 13
    :header-rows: 1
 
    * - Memory
@@ -681,7 +681,7 @@ beyond the north and south edges.
        north edge
      - 0.288
      - 5.4 a pair
-     - 15.8% of tracks (run 12)
+     - 15.8% of tracks (runs 12 and 13)
    * - M7
      - Vertical VDD and VSS pairs on the two free tracks of a triple
      - 0.032
@@ -720,7 +720,7 @@ memory, against 10.1 mV on VSS there. One more VDD strap 2.8 um from the north
 edge gives the north row its own VDD. Moving the pairs to fit a 21st one
 would have done the same, but it filled the top M6 row over the record
 memories, where M6 is the only horizontal layer, and global route overflowed
-there on the ``disp_record`` nets. With the extra strap, run 12 drops 14.8 mV
+there on the ``disp_record`` nets. With the extra strap, runs 12 and 13 drop 14.8 mV
 (2.12%) on VDD and 11.8 mV (1.69%) on VSS, both at the clock tree's root
 buffer in the middle of the die, and the west record memory is no longer the
 worst point.

@@ -110,25 +110,48 @@ at all in the one read for early delays, so that a capture clock gains
 nothing from it. This is a static bound with no timing windows and no noise.
 The same timing with the tracks empty runs beside it. Both extractions keep
 couplings down to 0.0001 fF, because the default threshold grounds enough
-small couplings to move the worst slack by 3 ps. Hold and mode ``shift`` are
-not checked with the buses.
+small couplings to move the worst slack by 3 ps. The constraints are read
+after the parasitics, as the ``signoff`` command reads them on the extracted
+layout, because they choose the port budgets' reference register by its
+clock arrival. Read before the parasitics, they chose it on pin loads alone,
+and on run 12's final database with the tracks empty the check read -0.9 ps
+where the same timing with the constraints read last gives +7.7 ps and the
+``signoff`` command +9.0 ps. Hold and mode ``shift`` are not checked with
+the buses.
 
 ECO stage
 ---------
 
-``make final`` ends with an ECO stage on the routed database
-(``flow/eco.tcl``), and sign-off reads its database. It reads the parasitics
-of the routed database from extractions made in sessions of their own: setup
-at SS with the top's buses on every reserved M7 track (the late view of the
-M7 bus check), hold with the tracks empty. A routed database with no setup,
-hold, transition or capacitance violation in that view is taken as the final
-one unchanged. The memories' clock pins go back to
-the constraints' 10 ps of hold uncertainty, since the flow's extra 15 ps is
-meant for estimated wires. The stage repairs transitions, then hold with 2 ps
-of margin, then setup with 5 ps, with pin swapping, gate cloning and buffer
-removal off so that every change is a new or resized cell. The hold margin is
-small because this view reads hold about 3 ps worse than sign-off at the same
-endpoint (run 08: -3.3 against -0.5 ps).
+``make final`` ends with an ECO stage on the routed database, in rounds
+(``flow/eco.sh``), and sign-off reads its database. Each round first
+extracts its input as the M7 bus check does, with the tracks filled and
+empty, and times it in the check's view. The repair (``flow/eco.tcl``) then
+reads those parasitics: setup at SS with the top's buses on every reserved
+M7 track, their coupling counted twice on late paths and not at all on early
+ones, and hold at FF with the tracks empty. It reads the flow's constraints
+afresh after the parasitics, so that the port budgets count from the same
+reference register as in the check. The SDC written with the routed database
+keeps the register chosen on estimated wires after the clock tree. Setup is
+repaired and judged with ``scan_en`` at 0, as in mode ``func``, and hold
+with ``scan_en`` free, as in both modes together. The memories' clock pins
+go back to the constraints' 10 ps of hold uncertainty, since the flow's extra
+15 ps is meant for estimated wires.
+
+A round repairs transitions, then hold with 2 ps of margin, then setup with
+10 ps, then hold again, with pin swapping, gate cloning and buffer removal
+off so that every change is a new or resized cell. The setup margin is the
+specification's 5 ps in the bus view plus room for the step that routing the
+changed nets adds. The hold margin is small because this view reads hold
+about 3 ps worse than sign-off at the same endpoint (run 08: -3.3 against
+-0.5 ps). A database that meets the setup margin and has no hold, transition
+or capacitance violation in the round's view is the round's result
+unchanged.
+
+After its route, the round's result is extracted and timed again in the
+check's view. The rounds end when the worst setup slack there reaches
++5 ps, when a round finds nothing to repair, or after three rounds, and the
+round with the best slack is the final database. Each round writes its
+global-route guides for the next one.
 
 A cell swapped to another threshold voltage keeps its outline and pin shapes,
 so it keeps its wires. Unchanged cells are locked while the new and resized
@@ -154,18 +177,23 @@ sign-off groups of timing, electrical rules, routing, DRC and LVS passed on
 the result, with setup at SS +8.5 ps and hold at FF +2.1 ps (run 11). Runs
 09 and 10 needed no repair.
 
-On run 12 the stage made 13 threshold swaps and 7 new or resized cells and
-routed 22 nets again, and its view read +5.0 ps of setup after the repair.
-The M7 bus check then read -6.4 ps on the final database. On the routed
-database the stage's view had read -15.8 ps where the check read -23.4 ps,
-so the two views differ by about 8 ps, and the stage does not time its
-result again after its route. The constraints make the difference. With the
-stage's own session, corners and parasitics on the routed database, the
-flow's constraints (``scan_en`` free) give -15.8 ps at
-``u_entry_array.ready0[40]`` and the ``func`` mode's (``scan_en`` at 0) give
--23.5 ps at the same endpoint, with the same required time and an arrival
-7.7 ps later. Until the stage repairs setup under the mode's constraints,
-its setup margin does not carry over to the check.
+On run 12 the stage, then one round with the SDC of the routed database and
+setup repaired to 5 ps, made 13 threshold swaps and 7 new or resized cells
+and routed 22 nets again. Its view read +5.0 ps after the repair, and the M7
+bus check then read -6.4 ps on the final database. On the routed database
+the stage's view had read -15.8 ps where the check read -23.4 ps. The two
+views counted the input budgets from different reference registers, the
+stage's from the one written after the clock tree and the check's from one
+chosen on pin loads. With both reading the constraints after the parasitics,
+the stage's view reads -14.9 ps on that database and the check -14.5 ps.
+
+On run 13, whose stages up to the routed database repeat run 12's, the
+stage took two rounds.
+The first made 39 threshold swaps and 11 new or resized cells, routed 33
+nets again and brought the check's view from -14.5 to +3.6 ps, against the
+repair's own +10.0 ps on estimated wires for the changed nets. The second
+made 34 swaps and 3 new cells, routed 11 nets and reached +11.2 ps, which
+ends the rounds (``13-eco-bus-view.rst`` in ``runs/``).
 
 Earlier versions of the stage cleared the guides of every kept net and routed
 in rounds within one session. They did not converge (run 08: 357 and then 358

@@ -304,6 +304,14 @@ What is left, and what was not checked
   in the ECO stage under the mode's constraints and times the routed result
   again.
 
+  The labels above name the wrong difference. Both sets hold the same
+  budgets, but the flow's SDC of the routed database counts the input budgets
+  from the reference register chosen after the clock tree, and the check
+  chose its own on pin loads, because it read its constraints before its
+  parasitics. A session of the ECO stage with ``scan_en`` held at 0 and
+  otherwise the stage's constraints read -14.7 ps, not -23.4 ps. Run 13's
+  record gives the figures.
+
 - The largest departure of a port register from the mean arrival is now
   62.2 ps at SS against the limit of 62.5 ps, at
   ``u_entry_array.g_row[9].dst[15]``, a register behind the row 9 clock gate.

@@ -219,11 +219,38 @@ record of each run that decided something sits beside this table.
      - 0 (router and deck)
      - 7,721 (52%)
      - ``12-hold-and-grid.rst``
-Cell area from the clock tree on is the flow's design area, memories included.
+   * - 13a
+     - dd84a15, ECO rounds on run 12's routed database
+     - ECO rounds, GDS, sign-off of slack and clocks
+     - +16.8
+     - 0
+     - +3.4
+     - not run
+     - 0 (router)
+     - not read
+     - ``13-eco-bus-view.rst``
+   * - 13
+     - dd84a15 (RTL of 693ea9e)
+     - from an empty build folder to GDS with the ECO rounds, whole sign-off (SIGNOFF PASS, release 1.1)
+     - +16.8
+     - 0
+     - +3.4
+     - 0
+     - 0 (router and deck)
+     - 7,721 (52%)
+     - ``13-eco-bus-view.rst``
+
+Cell area from the clock tree on is the flow's design area, memories included,
+except in the rows of runs 08 to 13 that end in a whole sign-off, which give the
+``signoff`` command's cell area (``cell_area_um2``, memories left out) beside
+the flow's utilization. Run 13's final database has 8,617 um2 of design area
+in the flow's report.
 From run 04 on, slack is the sign-off command's, with extracted parasitics.
 The layout picture ``iw_layout.png`` is written by ``make layout-image``.
 Release 1.0 is run 09's final database, signed off again with
 ``signoff run --release`` (``release-1.0.rst``). Release 1.0.1 is run 10, built
 from an empty build folder and signed off with ``--record`` and ``--release``
 (``release-1.0.1.rst``). Run 12 was built the same way for release 1.1,
-which was not made because the M7 bus check fails (``release-1.1.rst``).
+which was not made because the M7 bus check failed. Release 1.1 is run 13,
+built the same way from commit dd84a15 and signed off with ``--record`` and
+``--release`` (``release-1.1.rst``).

@@ -6,11 +6,11 @@ from four result tags and two late load tags, selects the oldest ready micro-op
 for each of four issue ports with cyclic segmented parallel-prefix trees, reads
 its payload from a two-port memory, and retires up to four micro-ops a cycle in
 order. It is built for 800 MHz on ASAP7 reduced to seven metal layers, with
-eight `fakeregfile_32x46` memories and 52,646 cells after synthesis (run 12).
+eight `fakeregfile_32x46` memories and 52,646 cells after synthesis (run 13).
 
 ![iw layout by unit](runs/iw_layout.png)
 
-The picture is drawn from the final database of run 12 by `make layout-image`.
+The picture is drawn from the final database of run 13 by `make layout-image`.
 Standard cells are coloured by the unit whose flops or memories they drive.
 The record memories sit along the north edge and the payload memories along
 the south edge, one pair at the west side of each bank column, under the M7
@@ -22,28 +22,29 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Measured figures are those of the `signoff` command on run 12, which built
-commit 18af7a0 from an empty `build/` (RTL of 693ea9e), on the final GDS with
-extracted parasitics, unless a row names another check. Run 12 is not yet
-released, since one own check fails (see Status). The record is [runs/12-hold-and-grid.rst](runs/12-hold-and-grid.rst),
-and every run is listed in [runs/runs.rst](runs/runs.rst). Every memory figure rests on the
-kit's typical-only view with a 10% derate, so it is an estimate.
+Measured figures are those of the `signoff` command on run 13, which built
+commit dd84a15 from an empty `build/` (RTL of 693ea9e) and is released as
+1.1, on the final GDS with extracted parasitics, unless a row names another
+check. The record is [runs/13-eco-bus-view.rst](runs/13-eco-bus-view.rst)
+with [runs/release-1.1.rst](runs/release-1.1.rst), and every run is listed
+in [runs/runs.rst](runs/runs.rst). Every memory figure rests on the kit's
+typical-only view with a 10% derate, so it is an estimate.
 
-| target | specification | measured (run 12) |
+| target | specification | measured (run 13) |
 | --- | --- | --- |
-| core clock, setup at SS | 1.25 ns, slack >= 0 | +9.0 ps |
+| core clock, setup at SS | 1.25 ns, slack >= 0 | +16.8 ps |
 | hold at FF | slack >= 0 | +3.4 ps in `func` and in `shift` |
-| scan shift clock | 10 ns | +3,322 ps setup at SS |
-| uncertainty, derates, port budgets, drivers, loads | as specified | sdc, constrained and exceptions pass; port registers within 62.2 ps of the mean at SS against 62.5 ps |
-| maximum transition | Liberty's limits | electrical passes; worst `scan_en` pin 116.0 ps at SS in the flow's report against 320 ps |
+| scan shift clock | 10 ns | +3,328 ps setup at SS |
+| uncertainty, derates, port budgets, drivers, loads | as specified | sdc, constrained and exceptions pass; port registers within 62.3 ps of the mean at SS against 62.5 ps |
+| maximum transition | Liberty's limits | electrical passes |
 | clock pin slew at TT | <= 60 ps | 55.5 ps |
 | sustained throughput | >= 3.95 a cycle | dispatch 4.000, issue 3.995, retire 3.993; 4.000 in `+test=queue_starve` |
 | dependent issue gap | 1 cycle | 1 |
 | broadcast tag to dependent payload | <= 4 cycles | 4 |
-| SLVT share | <= 35% of instances | 9.4% (`make vt-check`) |
+| SLVT share | <= 35% of instances | 9.5% (`make vt-check`) |
 | outline | 1.4:1, 48% starting utilization, fixed at freeze | 155.196 x 110.970 um (1.3985:1), 48.37%; goal on the die area passes |
 | pins | M4 and M5 by edge | 1,152 signal pins, none misplaced |
-| M7 reservation | every third track free | 0 shapes on 809 reserved tracks (`make m7-check`); with the top's buses on them, setup **-6.4 ps, a miss** (`make m7-bus-timing`, in `signoff/pending`) |
+| M7 reservation | every third track free | 0 shapes on 809 reserved tracks (`make m7-check`); with the top's buses on them, setup at SS +11.2 ps (`make m7-bus-timing`) |
 | supply track share | <= 20% on M6 and M7 | M6 15.8%, M7 18.8% |
 | static IR drop | <= 3% per rail, memories at 3 mW | VDD 2.12% (14.8 mV), VSS 1.69% (11.8 mV) |
 | no shape above M7, DRC, LVS | clean | router 0, deck 0 outside stock rules, LVS pass |
@@ -52,38 +53,56 @@ kit's typical-only view with a 10% derate, so it is an estimate.
 | mutants | 26 of 30, 14 of 20 | 29 of 30 and 17 of 20 killed |
 | power | none set | 46.0 mW in the sustained workload, memories at 3 mW each |
 | hand-off views | abstract, timing model, pin order | built by `make handoff`; the abstract matches the GDS, the model agrees with the block within 3 ps on six port figures at SS and FF |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** from the command; the own check `m7-bus-timing` fails |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, with `--release`; every own check passes |
 
 ## Status
 
-Run 12 is not signed off, and release 1.1 has not been made. Run 12 built
-commit 18af7a0 from a clean checkout with `build/` linked to an empty folder,
-and `signoff run --record`, `make handoff` and `signoff run --release` from
-the same checkout end in SIGNOFF PASS with `signoff/pending` empty then
-([runs/release-1.1.rst](runs/release-1.1.rst)). One own check of
-`make signoff` fails: with the top's buses on the reserved M7 tracks, setup at
-SS is -6.4 ps (-0.9 ps with the tracks empty, in the check's own extraction,
-against +9.0 ps in the command's). The ECO stage repaired setup in a view
-that reads 7.6 ps better than the check on the same database, and it does not
-time its result again after routing. The miss stands in `signoff/pending`.
-Release 1.0.1 ([runs/release-1.0.1.rst](runs/release-1.0.1.rst)) remains the
-signed-off block.
+Run 13 is signed off and released as 1.1
+([runs/release-1.1.rst](runs/release-1.1.rst)). It built commit dd84a15 from
+a clean checkout with `build/` linked to an empty folder. From that
+checkout, `make signoff` ends in SIGNOFF PASS with every own check passing,
+`make handoff` writes every view, and `signoff run --record` and
+`signoff run --release` end in SIGNOFF PASS, the latter with
+`"release": true`. `signoff/pending` is empty.
 
-Run 12 recovers two margins of release 1.0.1
-([runs/12-hold-and-grid.rst](runs/12-hold-and-grid.rst)):
+Release 1.1 recovers two margins of release 1.0.1 and keeps the others:
 
 - The inserted hold buffers fell from 6,529 to 2,288 (`make hold-buffers`).
   The scan chains are ordered again by clock leaf after the clock tree, each
   memory is clocked ahead of the registers that write it, and an input port
-  that fans out to many short endpoints gets its hold delay once.
+  that fans out to many short endpoints gets its hold delay once
+  ([runs/12-hold-and-grid.rst](runs/12-hold-and-grid.rst)).
 - An extra VDD strap on M6 by the north edge brings the static IR drop to
   2.12% on VDD and 1.69% on VSS, so the top keeps 0.88% and 1.31% of the 3%
   (see [doc/integration.rst](doc/integration.rst)).
+- Setup at SS with the top's buses on every reserved M7 track is +11.2 ps,
+  against the target of +5 ps. Run 12 missed it (-6.4 ps) because the ECO
+  stage and the M7 bus check counted the input budgets from different
+  reference registers. The ECO stage now repairs in the check's view and
+  times its routed result again, in rounds
+  ([runs/13-eco-bus-view.rst](runs/13-eco-bus-view.rst)).
 
-The frozen outline, RTL, constraints and testbench did not change. The
-largest departure of a port register from the mean clock arrival is now 62.2 ps at SS against the
-specification's 62.5 ps, at a register behind the row 9 clock gate, and its
-cause was not examined.
+The frozen outline, RTL, constraints and testbench did not change.
+
+Open, and listed in the run records:
+
+- The largest departure of a port register from the mean clock arrival is
+  62.3 ps at SS, 0.2 ps inside the specification's 62.5 ps. Its cause is a
+  global-route detour of one clock net behind the row 9 clock gate (172.9 um
+  routed between pins 19.5 um apart), which was found but not mended.
+- Hold inside the block has 3.4 ps of margin at FF, and the block has not
+  been timed flat inside a top.
+- 2,288 hold buffers remain, in classes whose causes are given in
+  [runs/12-hold-and-grid.rst](runs/12-hold-and-grid.rst); the functional
+  paths among them were not read one by one.
+- In the flow scripts: `flow/post_cts.tcl` times the memory taps in two
+  loops of the same shape and unpacks a launch figure that it does not use;
+  `flow/scan_stitch.tcl` and `flow/scan_order.tcl` both write
+  `scan_chains.txt` and each walks the chains in its own way.
+- Four mutants survive; each changes a data register only while its valid
+  is low, where the interface leaves the outputs undefined
+  ([doc/verification.rst](doc/verification.rst)). The repeated code D1 to
+  D8 is shape-only or in the bench, which is held as released.
 
 The RTL was frozen at commit 92dad4b and changed twice since, for two review
 findings: the displaced-result queue (S4, commit 1234629), and the ageing of
