@@ -84,6 +84,16 @@ The release run::
 ``report.json`` gives ``"verdict": "PASS"`` and ``"release": true``, with
 nothing open and nothing left unrun.
 
+The same ``--release`` run was repeated from a checkout of the release commit
+0b3f361, whose ``signoff/pending`` is empty and whose ``runs/signoff.csv`` is
+the one the record run wrote, on the same databases, into
+``build/signoff/release2``. It ended the same way::
+
+   SIGNOFF PASS iw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI (``.ci/run``) on a clean clone of 0b3f361 with an empty ``HOME`` passed in
+660 seconds, beside that run.
+
 The record run::
 
    N/A   faults       no [[fault]] is listed for this run
