@@ -241,9 +241,9 @@ record of each run that decided something sits beside this table.
      - ``13-eco-bus-view.rst``
 
 Cell area from the clock tree on is the flow's design area, memories included,
-except in the rows of runs 08 to 13 that end in a whole sign-off, which give the
-``signoff`` command's cell area (``cell_area_um2``, memories left out) beside
-the flow's utilization. Run 13's final database has 8,617 um2 of design area
+except in the rows of runs 08 to 11 and the last rows of runs 12 and 13,
+which end in the ``signoff`` command on the final database and give its cell
+area (``cell_area_um2``, memories left out) beside the flow's utilization. Run 13's final database has 8,617 um2 of design area
 in the flow's report.
 From run 04 on, slack is the sign-off command's, with extracted parasitics.
 The layout picture ``iw_layout.png`` is written by ``make layout-image``.
