@@ -163,15 +163,15 @@ bench-late-rule-fault: bench-rule-fault
 	  || { echo "bench-late-rule-fault: the run did not end in BENCH FAIL"; exit 1; }
 	@echo "bench-late-rule-fault: the bench refused the late tag of a retired load"
 
-# depth of each port's displaced-result queue against every grant sequence
+# depth of the queue of waiting results against every grant sequence of the four ports
 queue-bound:
-	$(PYTHON_EXE) scripts/displacement_bound.py rtl/iw_wakeup.sv
+	$(PYTHON_EXE) scripts/result_queue_bound.py rtl/iw_wakeup.sv
 
-# a one-entry queue must be refused
+# a queue one entry short must be refused
 queue-bound-fault:
-	@if $(PYTHON_EXE) scripts/displacement_bound.py rtl/iw_wakeup.sv --capacity 1; then \
-	  echo "queue-bound-fault: a one-entry queue passed"; exit 1; fi
-	@echo "queue-bound-fault: the check refused a one-entry queue"
+	@if $(PYTHON_EXE) scripts/result_queue_bound.py rtl/iw_wakeup.sv --capacity 7; then \
+	  echo "queue-bound-fault: a seven-entry queue passed"; exit 1; fi
+	@echo "queue-bound-fault: the check refused a seven-entry queue"
 
 # four-state reset simulation in Icarus
 RESET_SIM_MODELS = model/fakeregfile_32x46.sv tb/cells/ICGx1_ASAP7_75t_L.v tb/cells/DFFASRHQNx1_ASAP7_75t_L.v tb/iw_reset_tb.sv

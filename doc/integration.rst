@@ -687,23 +687,28 @@ instruction window":
    * - While port *p* is disabled, ordinary bundles keep ``disp_valid[p]``
        low.
      - Configuration
-   * - A micro-op is completed no earlier than the cycle after it appears on
-       its issue port.
+   * - A micro-op is completed in one cycle only, with one or more completions
+       in that cycle, and no earlier than the cycle after it appears on its
+       issue port.
      - Completion and retire
    * - The late tag of a variable-latency micro-op is sent no later than the
        cycle of its completion.
      - Completion and retire
    * - Retirements reported in the two cycles after a flush are committed
-       before the register map is restored, tags are freed or the restart
-       point is chosen.
+       before the register map is restored, the tags of micro-ops squashed by
+       ``flush_all`` are freed or the restart point is chosen.
      - Completion and retire
    * - After an exception is retired, retire resumes only after
        ``flush_all``.
      - Completion and retire
    * - No completion and no late tag is sent for a squashed micro-op after the
        flush cycle. The flush for a mispredicted branch arrives no later than
-       the branch's completion. A freed tag may be reused from the cycle after
-       the flush.
+       the branch's completion.
+     - Flush
+   * - ``flush_entry`` names only a micro-op that has not completed before the
+       flush cycle. The tags of the micro-ops that such a flush squashes may be
+       reused from the cycle after the flush. Those squashed by ``flush_all``
+       are freed after the retire report of the cycle after the flush.
      - Flush
    * - After reset only bundles renamed after reset are presented, every tag
        from before reset counts as ready, and no completion or late tag is
@@ -716,21 +721,19 @@ instruction window":
 Result write-back
 -----------------
 
-A broadcast on ``iss_wake_tag[p]`` wakes the consumers of the result with
-that tag, which the execution side must then be able to deliver to them. A
-result is normally broadcast in the slot of its latency. A two- or three-cycle
-result that meets a shorter one on the same slot is broadcast later, from the
-port's displaced-result queue of at most two entries. When the head of that
-queue has waited 16 cycles it takes the next slot ahead of every claim, and a
-single-cycle result that claimed that slot joins the queue and is broadcast
-late as well. A queued result is broadcast at most 34 slots after its own, the
-longest wait that ``make queue-bound`` finds. The rules are given in
-"Interface of the instruction window", section "Result-tag broadcast". The
-execution side of port *p* must therefore keep every queued result,
-single-cycle ones included, in the order of displacement until its tag is
-broadcast. The queue never holds more than two results, so two result
-registers a port are enough, and a result squashed by a flush is never
-broadcast and can be dropped.
+A broadcast on ``iss_wake_tag[q]`` wakes the consumers of the result with that
+tag, which the execution side must then be able to deliver to them. A
+single-cycle result is always broadcast in the cycle after its grant, on its
+own port. A two- or three-cycle result is broadcast in its own slot or later,
+on its own port or in the slot of another port, so the execution side must be
+able to deliver it on whichever port's slot carries its tag. The rules are
+given in "Interface of the instruction window", section "Result-tag broadcast".
+
+At most eight results wait for a slot at any time, across all four ports. The
+execution side therefore holds up to eight waiting results in all, identified
+by tag, until their broadcast. The wait is bounded only by the window, because
+the micro-op of a waiting result holds retire until its broadcast. A result
+squashed by a flush is never broadcast and can be dropped.
 
 What was not checked
 --------------------

@@ -16,6 +16,8 @@ Organisation
 Entry *e* belongs to bank *e* mod 4, and bank *p* feeds issue port *p*. Four
 consecutive entries 4r to 4r + 3 form row *r*. Dispatch slot *k* always writes
 bank *k*. Entry numbers are 7 bits wide on every port, whatever ``ENTRIES`` is.
+A number from ``ENTRIES`` to 127 names no entry, and a completion or flush that
+carries one is ignored.
 
 The age of entry *e* is ``age(e) = (e - H) mod ENTRIES``, where *H* is the head
 at the start of the cycle. Entry *e* is in the window when ``age(e) < O``,
@@ -238,16 +240,10 @@ shown. Entry fields are held for every entry.
    * - *RS* (retire stopped)
      - 0
      - An exception has retired and no ``flush_all`` followed
-   * - *Q[p]*
+   * - *Q*
      - empty
-     - Port *p*'s displaced results, at most two, in the order they were
-       displaced
-   * - *A[p]* (head age)
-     - 0
-     - Cycles that the head of *Q[p]* has waited, 0 to 15
-   * - *AG[p]* (aged)
-     - 0
-     - The head of *Q[p]* takes the coming slot
+     - Results waiting for a broadcast slot, at most eight, in the order
+       given under "Result-tag broadcast"
    * - Kept matches
      - 0
      - Dispatch-time matches of the presented bundle, one for each slot and
@@ -386,52 +382,51 @@ Result-tag broadcast
 ~~~~~~~~~~~~~~~~~~~~
 
 A micro-op with has_dst 1 and fixed latency *L*, granted on port *p* in cycle
-*t*, claims port *p*'s slot in cycle *t* + *L*. The micro-op that is broadcast
-in a slot has ``iss_wake_valid[p]`` high and its destination tag on
-``iss_wake_tag[p]``. Variable-latency micro-ops do not broadcast. Their
-dependents are woken by ``late_tag``.
+*t*, claims a result slot in cycle *t* + *L*. Each port has one slot a cycle.
+The micro-op that is broadcast in port *q*'s slot has ``iss_wake_valid[q]``
+high and its destination tag on ``iss_wake_tag[q]``. Variable-latency
+micro-ops do not broadcast. Their dependents are woken by ``late_tag``.
 
-Up to three grants can claim slot *s*: one of latency 1 from cycle *s* - 1, one
-of latency 2 from *s* - 2 and one of latency 3 from *s* - 3. The shortest
-latency is broadcast in *s*. Each other claim joins the tail of *Q[p]*, latency
-3 ahead of latency 2. In a slot that no grant claims, the result at the head of
-*Q[p]* is broadcast and leaves the queue. A displaced result is therefore
-broadcast late but never lost. With one grant a port each cycle, *Q[p]* never
-holds more than two results. A micro-op does not retire while its result waits
-in *Q[p]*, so its tag cannot be freed and reused, nor its entry written again,
-before the broadcast.
+A single-cycle micro-op granted on port *p* in cycle *t* always takes port
+*p*'s slot in *t* + 1. Two- and three-cycle results share the remaining slots
+of all four ports in cycle *s* in this order:
 
-A port that grants a claiming micro-op in every cycle would leave the head of
-*Q[p]* waiting indefinitely, so the head ages. *A[p]* counts up in every cycle
-in which *Q[p]* holds a result that the cycle's flush does not squash and its
-head does not take the coming slot, and it is cleared in any other cycle. When
-it counts past 15, so that the head has waited 16 cycles, it returns to 0 and
-*AG[p]* is set. While *AG[p]* is set, the head of *Q[p]* takes the coming slot
-ahead of every claim, and each claim on that slot joins the tail of *Q[p]* in
-grant order: latency 3, then latency 2, then the single-cycle grant of the
-cycle. *AG[p]* holds for that one cycle only.
+1. the results in *Q*, in their order;
+2. the three-cycle results due in *s* (granted in *s* - 3), by port number;
+3. the two-cycle results due in *s* (granted in *s* - 2), by port number.
 
-A single-cycle producer is broadcast in the cycle after its grant unless that
-slot goes to an aged queued result. It then waits in *Q[p]* like any displaced
-result. A result that joins an empty queue is broadcast at the latest 17 slots
-after its own slot, and a result that joins behind another at the latest 34
-slots after it, because it can wait 17 slots while the result ahead ages and
-another 17 at the head.
+Port *q*'s slot is free in *s* when ``E[q]`` is 1 in cycle *s* - 1 and no
+single-cycle micro-op granted on *q* in *s* - 1 claims it. The free slots, taken in port order, carry
+the results of that list from the front, one each. A result is therefore
+broadcast on its own port or on another, in its own slot when a free slot is
+left for it, and otherwise later. It is never broadcast twice, and no tag is
+broadcast on two ports in one cycle. The results left over, still in the order
+of the list, form *Q* for the next cycle.
 
-Slot *s* is decided at the end of cycle *s* - 1. At that edge the queued result
-that takes slot *s* leaves *Q[p]*, and every claim that loses slot *s* joins
-it. Retire in cycle *s* therefore no longer finds the result broadcast in *s*
-in the queue, and a micro-op that is done and at the head retires in the cycle
-of its own broadcast.
+*Q* never holds more than eight results. After every cycle in which a free
+slot is left without a result, *Q* is empty. Over any run of later cycles in
+which every enabled slot is taken, by a single-cycle grant or by a result from
+the list, the results that come due were
+granted in at most two more cycles than the run is long, one a port each
+cycle, so at most eight are left over. ``make queue-bound`` explores every
+grant sequence of four ports and finds eight. A micro-op does not retire while its result waits in
+*Q*, so its tag cannot be freed and reused, nor its entry written again, before
+the broadcast. A result waits in *Q* only in cycles in which every free
+slot carries a result ahead of it. The wait is bounded because the micro-op holds
+retire: the window fills behind it, dispatch stops and the ports run out of
+grants.
+
+Slot *s* is decided at the end of cycle *s* - 1. At that edge the results that
+take slot *s* leave *Q*, and those left over join it. Retire in cycle *s*
+therefore no longer finds a result broadcast in *s* in *Q*, and a micro-op
+that is done and at the head retires in the cycle of its own broadcast.
 
 A grant or result squashed by a flush before cycle *s* - 1 takes no part. A
-flush in cycle *s* - 1 itself changes neither which claim or queued result
-takes slot *s* nor the order of *Q[p]*. If the one that takes slot *s* is
-squashed by it, slot *s* carries no broadcast, and every result that it
-squashes leaves *Q[p]* at the end of the cycle. A single-cycle grant squashed
-in its own grant cycle is such a case. It still takes the next slot, which
-stays silent, and a queued result waits for a later slot. With *AG[p]* set it
-joins *Q[p]* instead and leaves it at the end of the same cycle.
+flush in cycle *s* - 1 itself changes neither which result takes each slot in
+*s* nor the order of *Q*. A slot taken by a result that it squashes carries no
+broadcast, and every result in *Q* that it squashes leaves *Q* at the end of
+the cycle. A single-cycle grant squashed in its own grant cycle is such a case.
+It still takes its own port's slot in the next cycle, which stays silent.
 
 Every entry in the window compares its sources with the four broadcast tags
 and the two late tags of every cycle, and sets its ready bit at the end of the
@@ -445,9 +440,10 @@ Completion and retire
 *t*, provided that the entry is valid, not a bubble and issued at the start of
 *t*, and is not squashed by a flush in cycle *t*. Any other completion is
 ignored. Two completions of one entry in one cycle both apply, in either
-order. The sender completes a micro-op no earlier than the cycle after it
+order. The sender completes a micro-op in one cycle only, with one or more
+completions in that cycle, and no earlier than the cycle after the micro-op
 appears on its issue port. Its result slot is then already decided, so a
-displaced result is in *Q[p]* before the micro-op can be done.
+result that found no free slot is in *Q* before the micro-op can be done.
 
 The load pipeline sends the late tag of a variable-latency micro-op no later
 than the cycle of its completion. The micro-op can retire in the next cycle,
@@ -457,7 +453,7 @@ needs no late tag.
 
 In cycle *t*, with *RS* at 0, the block retires entries *H*, *H* + 1, *H* + 2
 and *H* + 3 in that order, and stops at the first one that is not in the
-window, not done, or has its result waiting in *Q[p]* (each as it stands at
+window, not done, or has its result waiting in *Q* (each as it stands at
 the start of *t*). It also stops after an
 entry with exception 1, which sets *RS*, and in a flush cycle it stops as
 described under Flush. *H* advances and *O* shrinks by the number retired.
@@ -468,8 +464,9 @@ first. A retirement is final. It is reported even when a flush, ``flush_all``
 included, arrives in cycle *t* + 1 or *t* + 2, and a flush squashes only
 entries still in the window. The sender must therefore take the reports of the
 two cycles after a flush into its committed state before it restores its
-register map, frees tags or picks the restart point. ``ret_valid[i]`` is high for a retired micro-op and low for a retired
-bubble and for every lane beyond the retired count. ``ret_record``,
+register map, frees the tags of micro-ops squashed by ``flush_all`` or picks
+the restart point. ``ret_valid[i]`` is high for a retired micro-op and low for
+a retired bubble and for every lane beyond the retired count. ``ret_record``,
 ``ret_dst_tag``, ``ret_has_dst`` and ``ret_exception`` give the retired
 micro-op's fields.
 
@@ -500,13 +497,22 @@ A flush that is not ignored also has these effects:
 - A squashed micro-op granted in cycle *t* or earlier never appears on an issue
   port after cycle *t*.
 - A squashed producer is never broadcast after cycle *t*, whether its slot
-  is still to come or its result waits in *Q[p]*. The sender may therefore
+  is still to come or its result waits in *Q*. The sender may therefore
   reuse a freed tag from cycle *t* + 1.
 - A completion of a squashed entry in cycle *t* is ignored.
 
 The sender delivers no completion and no late tag for a squashed micro-op after
 cycle *t*. The flush for a mispredicted branch arrives no later than the
 branch's completion.
+
+The sender names in ``flush_entry`` only a micro-op that it has not completed
+before cycle *t*. Such a micro-op cannot have retired, so the sender knows in
+cycle *t* whether the flush is ignored (*F* not yet taken, or squashed earlier)
+and which micro-ops it squashes. The retire reports of cycles *t* + 1 and
+*t* + 2 name only *F* and older micro-ops, so the tags of the squashed
+micro-ops follow the rule above and are free from cycle *t* + 1. After
+``flush_all`` the squashed micro-ops are known only with the report of cycle
+*t* + 1, so the rule of Completion and retire governs their tags.
 
 Reset
 -----
@@ -516,7 +522,7 @@ The block has one clock domain, so a reset always resets the whole block.
 ``ret_valid`` low without waiting for a clock edge, and every register of the
 table above takes its reset value at the next rising edge. Transfers in flight
 are lost. Completions, late tags, flushes and bundles are ignored from the
-moment ``rst_n`` falls.
+moment ``rst_n`` falls until the first cycle out of reset.
 
 Reset cancels a bundle that is waiting, as a flush does. No producer survives
 reset, so after it the sender presents only bundles renamed after reset,
@@ -525,11 +531,12 @@ tag for a micro-op taken before reset. A bundle held through reset and
 presented again with a source that waits for a lost producer would never
 issue.
 
-``rst_n`` passes through a two-stage synchroniser. When ``rst_n`` is sampled
-high at two consecutive rising edges, the cycle that starts at the second edge
-is the first cycle out of reset, and ``disp_ready`` is high in it. A bundle
-presented in that cycle is taken at its end. ``rst_n`` must not rise within the
-synchroniser's setup and hold window.
+``rst_n`` passes through a two-stage synchroniser. When ``rst_n``, after it
+rises, is sampled high at two consecutive rising edges, the cycle that starts
+at the second edge is the first cycle out of reset, and ``disp_ready`` is high
+in it. A bundle presented in that cycle is taken at its end. A pulse that no
+rising edge samples low resets the block too. ``rst_n`` must not rise within
+the synchroniser's setup and hold window.
 
 Requests that meet
 ------------------
@@ -551,12 +558,12 @@ Requests that meet
        flush the same bundle as first presented
    * - Retire in cycle *t* and flush in *t* + 1 or *t* + 2
      - The retirement stands and is reported in *t* + 2
-   * - Two or three grants claiming one result slot
-     - The shortest latency is broadcast; the others join *Q[p]*
-   * - Result slot claimed and results waiting in *Q[p]*
-     - The claim is broadcast and the queue waits for a slot with no claim.
-       With *AG[p]* set the head of *Q[p]* is broadcast, and every claim of
-       the slot joins *Q[p]*
+   * - Single-cycle grant and a longer result due on one port's slot
+     - The single-cycle result is broadcast on its own port; the longer one
+       takes a free slot of any port, or joins *Q*
+   * - More results due than free slots
+     - *Q* first, then latency 3, then latency 2, each by port number; the
+       rest join *Q* in that order
    * - Completion and flush
      - A completion of a squashed entry is ignored; others apply
    * - Retire and flush
@@ -590,8 +597,8 @@ Performance
 
 With every micro-op ready at dispatch and completions returned promptly, the
 block sustains four dispatches, four issues and four retires a cycle. A
-single-cycle producer granted in cycle *t* broadcasts in *t* + 1, unless an
-aged queued result takes that slot, so a dependent can be granted in *t* + 1
-and appears on its issue port one cycle after its producer. Counting both
+single-cycle producer granted in cycle *t* always broadcasts in *t* + 1, so a
+dependent can be granted in *t* + 1 and appears on its issue port one cycle
+after its producer. Counting both
 ends, four cycles pass from the cycle in which the producer's tag is on
 ``iss_wake_tag`` to the cycle in which the dependent is on its issue port.

@@ -81,15 +81,16 @@ Units
    * - ``iw_select_tree``
      - One cyclic segmented prefix tree, instanced once per port
    * - ``iw_wakeup``
-     - Four broadcast registers with their producers' entry numbers, the
-       delay line, displaced-result queue and head-age counter of each port,
-       clearing on flush
+     - Four broadcast registers, the three-cycle stage of each port's delay
+       line, the shared queue of eight waiting results with their entry
+       numbers, assignment of free slots in port order, clearing on flush
    * - ``iw_issue``
      - Grant registers, destination-tag mux, payload read, issue pipeline with
        kill on flush
    * - ``iw_commit``
-     - Completion decode, retire prefix from the head, record read and lane
-       rotation, head pointer, retire stop after an exception
+     - Completion decode, retire prefix from the head with the hold for
+       queued results, record read and lane rotation, head pointer, retire
+       stop after an exception
    * - ``iw_flush``
      - Squash of entries younger than the flush point, bubbles, tail rewind
    * - ``iw_ram_32x46``
@@ -144,32 +145,55 @@ A single-cycle producer granted in cycle *T* broadcasts from its register in
 *T* + 1 to the dependent's payload at the port in *T* + 4 is four cycles,
 counting both ends, which is the specification's limit.
 
-A producer of fixed latency *L* (2 or 3) granted in *T* claims its port's
-result slot in *T* + *L* and reaches it through the port's delay line. When a
-shorter producer claims the same slot, the shorter one is broadcast and the
-longer one waits in the port's displaced-result queue for the next slot that
-no grant claims. Requests never wait for a slot, so a younger stream of
-three-cycle producers cannot hold back an older ready micro-op, and a
+A single-cycle producer always takes its own port's slot in the cycle after its
+grant. A producer of fixed latency *L* (2 or 3) granted in *T* is due *L*
+cycles later and reaches the wakeup unit through its port's delay line. Its tag
+is read from the entry flops at the registered grant row in *T* + 1, and a
+three-cycle tag is registered once more. The two- and three-cycle results share
+the slots that the single-cycle grants leave, on all four ports. Each cycle
+they are put in one order: the queue, in its own order, then the three-cycle
+results due, by port, then the two-cycle results due, by port. A slot is free
+when its port is enabled in the deciding cycle and no single-cycle grant claims
+it. The free slots
+take the results from the front of the order in port order, and the rest become
+the queue of the next cycle. A result can therefore be broadcast on another
+port than the one that granted it. Requests never wait for a slot, so a younger
+stream of three-cycle producers cannot hold back an older ready micro-op, and a
 single-cycle dependent is granted in the cycle after its producer when it is
 the oldest ready entry of its bank.
 
-A port that grants a single-cycle micro-op in every cycle leaves no free slot,
-and the micro-op of a queued result then holds retire until the window fills.
-Each port therefore counts the cycles that the head of its queue has waited,
-in a 4-bit counter, and after 16 it sets a registered aged flag. In the next
-cycle the head takes the slot ahead of every claim, and the claims of that
-slot, the single-cycle grant included, join the queue oldest grant first. The
-flag is an early select of the broadcast register and adds one gate to the
-grant's select. The grant's tag passes one more mux on its way to the queue
-registers, and ``iw_issue`` supplies the granted entry number for it. A
-single-cycle result that meets an aged slot is broadcast late, at most 34
-slots after its own, and its dependent is granted late by as much.
+The sixteen candidates (eight queued, four three-cycle and four two-cycle) are
+compacted by a running count of those present, and port *p* takes the item
+whose index is the number of free slots below *p*. The single-cycle claims
+come from the grants late in the cycle, beside the grant's tag. They count the
+free slots below each port, which selects one of the first four items, and
+they choose between that item and the grant's own tag ahead of the broadcast
+register. The same count shifts the leftover items into the queue registers.
+A flush in the cycle steers no tag, and it only clears the valid bits of the
+results that it squashes.
 
-An exhaustive search over every sequence of grant latencies and flushes on
-one port, with the ageing included (``make queue-bound``), shows that the
-queue never holds more than two results, so each port has two queue registers
-and no overflow case. The queue still drains one result in every slot that
-carries a claim or a queued result, so ageing changes only the order.
+A micro-op must not retire while its result waits in the queue, because its
+tag could then be freed and reused before the broadcast. ``iw_commit``
+compares each of the four retire candidates, one per bank, with the eight
+queued entry numbers, and a match holds retire at that candidate. The queue is
+registered, and a result leaves it at the edge that starts its slot, so a
+micro-op that is done and at the head retires in the cycle of its broadcast.
+
+The queue depth follows from counting slots. Let *c* be the last cycle up to
+*s* in which a free slot is left without a result, so the queue is empty after
+*c*. Every enabled slot of cycles *c* + 1 to *s* is taken, by a single-cycle
+grant or by a result from the order, and every
+result due in those cycles was granted in cycles *c* - 2 to *s* - 1, at most
+one per enabled port each cycle. The grants span two cycles more than the
+slots, so at most eight results wait after *s* with four ports enabled. An
+exhaustive search over every grant sequence of four ports
+(``make queue-bound``) finds a depth of eight, and the queue has eight
+registers and no overflow case.
+
+No result is promoted for the time it has waited. A result waits only while
+every free slot carries a result ahead of it, and its wait is bounded by the
+window, because its micro-op holds retire. The window then fills behind it,
+dispatch stops, and the ports run out of grants and leave slots free.
 
 Variable-latency micro-ops (loads) never broadcast, and their dependents are
 woken by the late tags. A late tag sets ready bits at the end of its cycle and
@@ -232,6 +256,9 @@ estimates until the first placed database.
    * - Destination-tag mux, 32 to 1
      - 100
      - 100
+   * - Free-slot count, queued-item and tag select
+     - 40
+     - 40
    * - Return wire and setup
      - 90
      - 90
@@ -239,13 +266,15 @@ estimates until the first placed database.
      - 90
      - 90
    * - Total
-     - 1,055
-     - 1,125
+     - 1,095
+     - 1,165
    * - Margin to 1,250
-     - 195
-     - 125
+     - 155
+     - 85
 
-The design works to the 125 ps margin, which is held for the wire that
+The free-slot count starts from the single-cycle claims, which leave the grant
+beside the tag, and adds about two gate levels to the select of the broadcast
+register. The design works to the 85 ps margin, which is held for the wire that
 placement reveals. The loop's flops and the slowest tree levels are the first
 candidates for SLVT cells.
 

@@ -89,11 +89,10 @@ module iw #(
   logic [3:0] wake_valid;
   logic [3:0][7:0] wake_tag;
   logic [3:0][7:0] grant_tag;
-  logic [3:0][6:0] grant_entry;
   logic [3:0] grant_claim;
   logic [3:0] grant_wake;
-  logic [3:0][1:0] queued_valid;
-  logic [3:0][1:0][6:0] queued_entry;
+  logic [7:0] queued_valid;
+  logic [7:0][6:0] queued_entry;
   logic [3:0] issue1_valid;
   logic [3:0] issue1_alive;
   logic [3:0][6:0] issue1_entry;
@@ -274,7 +273,6 @@ module iw #(
     .payload_address(payload_address),
     .payload_data(payload_read_data),
     .grant_tag(grant_tag),
-    .grant_entry(grant_entry),
     .grant_claim(grant_claim),
     .grant_wake(grant_wake),
     .issue1_valid(issue1_valid),
@@ -297,7 +295,6 @@ module iw #(
     .clk(clk),
     .reset_n(reset_n),
     .grant_tag(grant_tag),
-    .grant_entry(grant_entry),
     .grant_claim(grant_claim),
     .grant_wake(grant_wake),
     .issue1_valid(issue1_valid),
@@ -306,6 +303,7 @@ module iw #(
     .issue1_dst(issue1_dst),
     .issue1_has_dst(issue1_has_dst),
     .issue1_latency(issue1_latency),
+    .port_enable(port_enable),
     .head(head),
     .flush_entry(flush_entry),
     .flush_all(flush_all),

@@ -19,9 +19,9 @@ module iw_commit #(
   input  logic [ENTRIES-1:0][7:0] entry_dst,
   input  logic [ENTRIES-1:0] entry_has_dst,
 
-  // micro-ops whose displaced result is not yet broadcast
-  input  logic [3:0][1:0] queued_valid,
-  input  logic [3:0][1:0][6:0] queued_entry,
+  // micro-ops whose result waits for a broadcast slot
+  input  logic [7:0] queued_valid,
+  input  logic [7:0][6:0] queued_entry,
 
   // flush
   input  logic flush_kill,
@@ -118,8 +118,14 @@ module iw_commit #(
       assign candidate_dst[b][i] = |(candidate[b] & bank_dst_bit[b][i]);
     end
 
-    // a queued result lies in its own port's bank, so only the row is compared
-    assign candidate_held[b] = (queued_valid[b][0] & candidate[b][queued_entry[b][0][6:2]]) | (queued_valid[b][1] & candidate[b][queued_entry[b][1][6:2]]);
+    always_comb begin
+      candidate_held[b] = 1'b0;
+      for (int q = 0; q < 8; q++) begin
+        if (queued_valid[q] && queued_entry[q][1:0] == 2'(b) && candidate[b][queued_entry[q][6:2]]) begin
+          candidate_held[b] = 1'b1;
+        end
+      end
+    end
     assign candidate_ready[b] = candidate_valid[b] & candidate_done[b] & ~candidate_held[b];
   end
 

@@ -26,7 +26,6 @@ module iw_issue #(
 
   // grant summary for the broadcast
   output logic [3:0][7:0] grant_tag,
-  output logic [3:0][6:0] grant_entry,
   output logic [3:0] grant_claim,
   output logic [3:0] grant_wake,
 
@@ -104,7 +103,6 @@ module iw_issue #(
     end
 
     assign granted = |grant[p];
-    assign grant_entry[p] = {grant_row, 2'(p)};
     assign grant_claim[p] = |(grant[p] & bank_wake1[p]);
 
     // the flush joins last: the grant is one-hot, so its squash bit can be taken apart from the rest

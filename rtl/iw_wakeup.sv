@@ -1,12 +1,9 @@
-module iw_wakeup #(
-  parameter int AGE_LIMIT = 16
-) (
+module iw_wakeup (
   input  logic clk,
   input  logic reset_n,
 
   // grant of this cycle
   input  logic [3:0][7:0] grant_tag,
-  input  logic [3:0][6:0] grant_entry,
   input  logic [3:0] grant_claim,
   input  logic [3:0] grant_wake,
 
@@ -18,182 +15,256 @@ module iw_wakeup #(
   input  logic [3:0] issue1_has_dst,
   input  logic [3:0][1:0] issue1_latency,
 
-  // flush
+  // enabled ports, and the flush
+  input  logic [3:0] port_enable,
   input  logic [6:0] head,
   input  logic [6:0] flush_entry,
   input  logic flush_all,
   input  logic flush_kill,
 
-  // broadcast registers, and the displaced results that hold back retire
+  // broadcast registers, and the waiting results that hold back retire
   output logic [3:0] wake_valid,
   output logic [3:0][7:0] wake_tag,
-  output logic [3:0][1:0] queued_valid,
-  output logic [3:0][1:0][6:0] queued_entry
+  output logic [7:0] queued_valid,
+  output logic [7:0][6:0] queued_entry
 );
 
-  localparam int AGE_BITS = $clog2(AGE_LIMIT);
+  // Every cycle the four ports grant at most four results, so once every free slot carries a waiting result
+  // the queue can grow only by the claims still in flight: at most two cycles of four grants, eight in all.
+  // The same bound holds for the waiting results of one cycle, so no more than eight are ever ranked.
+  localparam int QUEUE = 8;
+  localparam int CANDIDATES = QUEUE + 8;
 
+  logic [3:0] claim2;
+  logic [3:0] claim3;
+  logic [3:0] alive2;
+  logic [3:0] alive3;
+  logic [3:0] due_later;
+  logic [3:0] pending_valid;
+  logic [3:0][7:0] pending_tag;
+  logic [3:0][6:0] pending_entry;
+  logic [3:0] pending_squashed;
+
+  logic [QUEUE-1:0] list_valid;
+  logic [QUEUE-1:0][7:0] list_tag;
+  logic [QUEUE-1:0][6:0] list_entry;
+  logic [QUEUE-1:0] list_squashed;
+  logic [3:0] list_free;
+  logic [2:0] list_taken;
+  logic last_flush_kill;
+  logic last_flush_all;
+  logic [6:0] last_flush_entry;
+  logic [6:0] last_head;
+
+  logic [QUEUE-1:0][7:0] queue_tag;
+  logic [QUEUE-1:0] queue_squashed;
+
+  logic [CANDIDATES-1:0] candidate_present;
+  logic [CANDIDATES-1:0] candidate_alive;
+  logic [CANDIDATES-1:0][7:0] candidate_tag;
+  logic [CANDIDATES-1:0][6:0] candidate_entry;
+  logic [CANDIDATES-1:0][4:0] candidate_rank;
+
+  logic [QUEUE-1:0] item_present;
+  logic [QUEUE-1:0] item_alive;
+  logic [QUEUE-1:0][7:0] item_tag;
+  logic [QUEUE-1:0][6:0] item_entry;
+
+  logic [3:0] slot_free;
+  logic [3:0] early_alive;
+  logic [3:0][7:0] early_tag;
+
+  // The flush of this cycle arrives late, so it never steers a tag: slots and the queue order are decided as
+  // if it were absent, and it only clears the valid bits of the slots that it squashes.
   for (genvar p = 0; p < 4; p++) begin : g_port
-    logic claim2;
-    logic claim3;
-    logic alive2;
-    logic alive3;
-    logic due_later;
-    logic pending_valid;
-    logic [7:0] pending_tag;
-    logic [6:0] pending_entry;
-    logic pending_squashed;
-    logic [1:0] queue_valid;
-    logic [1:0][7:0] queue_tag;
-    logic [1:0][6:0] queue_entry;
-    logic [1:0] queue_squashed;
-    logic [1:0] queue_alive;
-    logic queue_pop;
-    logic [AGE_BITS-1:0] head_age;
-    logic aged;
-    logic head_waits;
-    logic slot_grant;
-    logic [4:0] item_valid;
-    logic [4:0] item_alive;
-    logic [4:0][7:0] item_tag;
-    logic [4:0][6:0] item_entry;
-    logic [1:0] queue_valid_next;
-    logic [1:0] queue_taken;
-    logic [1:0][7:0] queue_tag_next;
-    logic [1:0][6:0] queue_entry_next;
-    logic early_alive;
-    logic [7:0] early_tag;
-
-    // The flush of this cycle arrives late, so it never steers a tag: the slot and the queue order are
-    // decided as if it were absent, and it only clears the valid bits of what it squashes.
-    assign claim2 = issue1_valid[p] & issue1_has_dst[p] & (issue1_latency[p] == 2'd2);
-    assign claim3 = pending_valid;
-    assign alive2 = issue1_alive[p] & issue1_has_dst[p] & (issue1_latency[p] == 2'd2);
-    assign alive3 = pending_valid & ~pending_squashed;
-    assign due_later = issue1_alive[p] & issue1_has_dst[p] & (issue1_latency[p] == 2'd3);
+    assign claim2[p] = issue1_valid[p] & issue1_has_dst[p] & (issue1_latency[p] == 2'd2);
+    assign claim3[p] = pending_valid[p];
+    assign alive2[p] = issue1_alive[p] & issue1_has_dst[p] & (issue1_latency[p] == 2'd2);
+    assign alive3[p] = pending_valid[p] & ~pending_squashed[p];
+    assign due_later[p] = issue1_alive[p] & issue1_has_dst[p] & (issue1_latency[p] == 2'd3);
 
     iw_squash_check u_pending_check (
-      .entry(pending_entry),
+      .entry(pending_entry[p]),
       .head(head),
       .flush_entry(flush_entry),
       .flush_all(flush_all),
       .flush_kill(flush_kill),
-      .squashed(pending_squashed)
+      .squashed(pending_squashed[p])
     );
+  end
 
-    // displaced results
-    for (genvar q = 0; q < 2; q++) begin : g_queue
-      iw_squash_check u_queue_check (
-        .entry(queue_entry[q]),
-        .head(head),
-        .flush_entry(flush_entry),
-        .flush_all(flush_all),
-        .flush_kill(flush_kill),
-        .squashed(queue_squashed[q])
-      );
+  // The queue registers hold the last cycle's ranked list and the free slots that took its front, and the flush
+  // of that cycle is applied here. This keeps the late grants and the late flush off the register inputs.
+  for (genvar i = 0; i < QUEUE; i++) begin : g_list
+    iw_squash_check u_list_check (
+      .entry(list_entry[i]),
+      .head(last_head),
+      .flush_entry(last_flush_entry),
+      .flush_all(last_flush_all),
+      .flush_kill(last_flush_kill),
+      .squashed(list_squashed[i])
+    );
+  end
 
-      assign queue_alive[q] = queue_valid[q] & ~queue_squashed[q];
+  assign list_taken = 3'(list_free[0]) + 3'(list_free[1]) + 3'(list_free[2]) + 3'(list_free[3]);
+
+  always_comb begin
+    for (int q = 0; q < QUEUE; q++) begin
+      queued_valid[q] = 1'b0;
+      queue_tag[q] = '0;
+      queued_entry[q] = '0;
+      if (q + int'(list_taken) < QUEUE) begin
+        queued_valid[q] = list_valid[q+int'(list_taken)] & ~list_squashed[q+int'(list_taken)];
+        queue_tag[q] = list_tag[q+int'(list_taken)];
+        queued_entry[q] = list_entry[q+int'(list_taken)];
+      end
+    end
+  end
+
+  for (genvar q = 0; q < QUEUE; q++) begin : g_queue
+    iw_squash_check u_queue_check (
+      .entry(queued_entry[q]),
+      .head(head),
+      .flush_entry(flush_entry),
+      .flush_all(flush_all),
+      .flush_kill(flush_kill),
+      .squashed(queue_squashed[q])
+    );
+  end
+
+  // waiting results in order: the queue, then the claims of this cycle, latency 3 ahead of latency 2
+  always_comb begin
+    for (int q = 0; q < QUEUE; q++) begin
+      candidate_present[q] = queued_valid[q];
+      candidate_alive[q] = queued_valid[q] & ~queue_squashed[q];
+      candidate_tag[q] = queue_tag[q];
+      candidate_entry[q] = queued_entry[q];
     end
 
-    assign queued_valid[p] = queue_valid;
-    assign queued_entry[p] = queue_entry;
+    for (int p = 0; p < 4; p++) begin
+      candidate_present[QUEUE+p] = claim3[p];
+      candidate_alive[QUEUE+p] = alive3[p];
+      candidate_tag[QUEUE+p] = pending_tag[p];
+      candidate_entry[QUEUE+p] = pending_entry[p];
+      candidate_present[QUEUE+4+p] = claim2[p];
+      candidate_alive[QUEUE+4+p] = alive2[p];
+      candidate_tag[QUEUE+4+p] = issue1_dst[p];
+      candidate_entry[QUEUE+4+p] = issue1_entry[p];
+    end
+  end
 
-    // a slot that no grant claims, or any slot after the head has aged, carries the oldest displaced result
-    assign queue_pop = aged | (~grant_claim[p] & ~claim2 & ~claim3);
+  // compaction: item i is the present candidate with i present ahead of it
+  assign candidate_rank[0] = '0;
 
-    // queue order: survivors, then the displaced results by grant cycle, oldest first
-    assign item_valid[0] = queue_valid[0] & ~queue_pop;
-    assign item_valid[1] = queue_valid[1] & ~(queue_pop & ~queue_valid[0]);
-    assign item_valid[2] = claim3 & (aged | grant_claim[p] | claim2);
-    assign item_valid[3] = claim2 & (aged | grant_claim[p]);
-    assign item_valid[4] = grant_claim[p] & aged;
-    assign item_alive[0] = queue_alive[0];
-    assign item_alive[1] = queue_alive[1];
-    assign item_alive[2] = alive3;
-    assign item_alive[3] = alive2;
-    assign item_alive[4] = grant_wake[p];
-    assign item_tag[0] = queue_tag[0];
-    assign item_tag[1] = queue_tag[1];
-    assign item_tag[2] = pending_tag;
-    assign item_tag[3] = issue1_dst[p];
-    assign item_tag[4] = grant_tag[p];
-    assign item_entry[0] = queue_entry[0];
-    assign item_entry[1] = queue_entry[1];
-    assign item_entry[2] = pending_entry;
-    assign item_entry[3] = issue1_entry[p];
-    assign item_entry[4] = grant_entry[p];
+  for (genvar c = 1; c < CANDIDATES; c++) begin : g_rank
+    assign candidate_rank[c] = candidate_rank[c-1] + 5'(candidate_present[c-1]);
+  end
 
-    // At most two items are ever valid, because every slot with a claim or a queued result drains one and one
-    // grant a cycle adds at most one. The single-cycle grant comes last, so its late tag passes one mux.
-    always_comb begin
-      queue_taken = 2'b00;
-      queue_valid_next = 2'b00;
-      queue_tag_next = queue_tag;
-      queue_entry_next = queue_entry;
-      for (int i = 0; i < 5; i++) begin
-        if (item_valid[i] && !queue_taken[0]) begin
-          queue_taken[0] = 1'b1;
-          queue_valid_next[0] = item_alive[i];
-          queue_tag_next[0] = item_tag[i];
-          queue_entry_next[0] = item_entry[i];
-        end else if (item_valid[i] && !queue_taken[1]) begin
-          queue_taken[1] = 1'b1;
-          queue_valid_next[1] = item_alive[i];
-          queue_tag_next[1] = item_tag[i];
-          queue_entry_next[1] = item_entry[i];
+  always_comb begin
+    item_present = '0;
+    item_alive = '0;
+    item_tag = '0;
+    item_entry = '0;
+    for (int i = 0; i < QUEUE; i++) begin
+      for (int c = i; c < CANDIDATES; c++) begin
+        if (candidate_present[c] && candidate_rank[c] == 5'(i)) begin
+          item_present[i] = 1'b1;
+          item_alive[i] = candidate_alive[c];
+          item_tag[i] = candidate_tag[c];
+          item_entry[i] = candidate_entry[c];
         end
       end
     end
+  end
 
-    // head age, which restarts when the head is broadcast or no live result waits
-    assign head_waits = |queue_alive & ~queue_pop;
+  // An enabled port whose slot no single-cycle grant claims carries the oldest waiting result that no lower port
+  // took. The grants arrive last, so each port decodes the free slots below it straight into its item select.
+  assign slot_free = ~grant_claim & port_enable;
 
-    // The single-cycle grant arrives last, so it selects between its own tag and one ready early. The aged flag
-    // is a register and only gates that select.
-    assign slot_grant = grant_claim[p] & ~aged;
+  assign early_alive[0] = port_enable[0] & item_alive[0];
+  assign early_tag[0] = item_tag[0];
 
-    always_comb begin
-      if (claim2 & ~aged) begin
-        early_alive = alive2;
-        early_tag = issue1_dst[p];
-      end else if (claim3 & ~aged) begin
-        early_alive = alive3;
-        early_tag = pending_tag;
-      end else if (queue_valid[0]) begin
-        early_alive = queue_alive[0];
-        early_tag = queue_tag[0];
-      end else begin
-        early_alive = queue_alive[1];
-        early_tag = queue_tag[1];
+  always_comb begin
+    case (slot_free[0])
+      1'b0: begin
+        early_alive[1] = port_enable[1] & item_alive[0];
+        early_tag[1] = item_tag[0];
       end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        wake_valid[p] <= 1'b0;
-        pending_valid <= 1'b0;
-        queue_valid <= 2'b00;
-        head_age <= '0;
-        aged <= 1'b0;
-      end else begin
-        wake_valid[p] <= slot_grant ? grant_wake[p] : early_alive;
-        pending_valid <= due_later;
-        queue_valid <= queue_valid_next;
-        head_age <= head_waits ? head_age + 1'b1 : '0;
-        aged <= head_waits & (head_age == AGE_BITS'(AGE_LIMIT - 1));
+      default: begin
+        early_alive[1] = port_enable[1] & item_alive[1];
+        early_tag[1] = item_tag[1];
       end
-    end
+    endcase
 
-    always_ff @(posedge clk) begin
-      wake_tag[p] <= slot_grant ? grant_tag[p] : early_tag;
-      queue_tag <= queue_tag_next;
-      queue_entry <= queue_entry_next;
-    end
+    case (slot_free[1:0])
+      2'b00: begin
+        early_alive[2] = port_enable[2] & item_alive[0];
+        early_tag[2] = item_tag[0];
+      end
+      2'b11: begin
+        early_alive[2] = port_enable[2] & item_alive[2];
+        early_tag[2] = item_tag[2];
+      end
+      default: begin
+        early_alive[2] = port_enable[2] & item_alive[1];
+        early_tag[2] = item_tag[1];
+      end
+    endcase
 
-    always_ff @(posedge clk) begin
-      if (due_later) begin
-        pending_tag <= issue1_dst[p];
-        pending_entry <= issue1_entry[p];
+    case (slot_free[2:0])
+      3'b000: begin
+        early_alive[3] = port_enable[3] & item_alive[0];
+        early_tag[3] = item_tag[0];
+      end
+      3'b001, 3'b010, 3'b100: begin
+        early_alive[3] = port_enable[3] & item_alive[1];
+        early_tag[3] = item_tag[1];
+      end
+      3'b111: begin
+        early_alive[3] = port_enable[3] & item_alive[3];
+        early_tag[3] = item_tag[3];
+      end
+      default: begin
+        early_alive[3] = port_enable[3] & item_alive[2];
+        early_tag[3] = item_tag[2];
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      wake_valid <= '0;
+      pending_valid <= '0;
+      list_valid <= '0;
+      list_free <= '0;
+      last_flush_kill <= 1'b0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        wake_valid[p] <= grant_claim[p] ? grant_wake[p] : early_alive[p];
+      end
+      pending_valid <= due_later;
+      list_valid <= item_present;
+      list_free <= slot_free;
+      last_flush_kill <= flush_kill;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      wake_tag[p] <= grant_claim[p] ? grant_tag[p] : early_tag[p];
+    end
+    list_tag <= item_tag;
+    list_entry <= item_entry;
+    last_flush_all <= flush_all;
+    last_flush_entry <= flush_entry;
+    last_head <= head;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (due_later[p]) begin
+        pending_tag[p] <= issue1_dst[p];
+        pending_entry[p] <= issue1_entry[p];
       end
     end
   end
