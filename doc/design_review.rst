@@ -299,3 +299,66 @@ and the plan. Each case was then run on the RTL. Only Q1 changed the RTL.
        later than the load's completion.
      - Checked by the bench on every late tag of every run, none of which
        breaks it. ``make bench-late-rule-fault`` must end in ``BENCH FAIL``
+
+Review of the shared result queue
+---------------------------------
+
+The shared queue that replaced the per-port queues and their ageing was
+reviewed against the requirements, the plan and the interface document only,
+by working cases through them. The depth of eight, the retire hold against
+tag reuse, reset and the one-cycle wakeup of a single-cycle dependent held in
+every case tried.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The loop budget had no row for the logic between the single-cycle
+       claims and the broadcast register. Port 3 counts the free slots of
+       ports 0 to 2 from their late claims, selects one of the first four
+       queued items and then chooses between it and its own grant's tag,
+       which takes 60 to 100 ps out of a 125 ps margin.
+     - serious
+     - The budget carries the row, with 85 ps left. Each port decodes the
+       free slots below it straight into its item select, and the queue
+       registers keep the ranked list and the free slots, so neither the
+       claims nor the flush reach a queue register input.
+     - Setup at SS of run 14
+   * - B2
+     - Single-cycle claims can leave no slot free while longer results wait.
+       With a row of four three-cycle micro-ops, a row of four two-cycle
+       ones and then 30 rows of single-cycle ones, repeated, eight results
+       wait until the next three-cycle row, the window fills behind them and
+       retire stops.
+     - moderate
+     - Accepted. The pattern and its measured rate are stated under
+       "Performance" in the interface document, beside the repeated
+       latency-2 case. Promoting a waiting result would take a single-cycle
+       grant's slot and break the one-cycle wakeup, or refuse ready
+       requests.
+     - ``+test=queue_starve``
+   * - B3
+     - The documents said that the queue is empty after any cycle in which
+       an enabled slot carries nothing. A single-cycle grant squashed in its
+       grant cycle leaves its slot silent while every slot is still taken,
+       so a result can stay queued.
+     - minor
+     - The rule and the depth argument now count a slot as taken by a
+       single-cycle grant or by a queued result, and speak of a free slot
+       left without a result.
+     - ``+test=random +seed=1``, ``+test=random +seed=2`` (model)
+   * - B4
+     - Which cycle's port enables decide a free slot, and the meaning of
+       "oldest first" in the queue, were open. A packet that enables port 3
+       at the end of cycle 10 gives two readings of slot 11, and list order
+       differs from window age.
+     - minor
+     - A slot of cycle *s* is free by the enables of cycle *s* - 1, and the
+       queue keeps the order of the list that formed it.
+     - ``+test=config`` (model)

@@ -65,6 +65,7 @@ module iw_commit #(
   logic [3:0][7:0] candidate_dst;
   logic [3:0] candidate_has_dst;
   logic [3:0] candidate_held;
+  logic [3:0][6:0] candidate_entry;
   logic [3:0] candidate_ready;
   logic [3:0] passes;
   logic [3:0] segment;
@@ -118,14 +119,16 @@ module iw_commit #(
       assign candidate_dst[b][i] = |(candidate[b] & bank_dst_bit[b][i]);
     end
 
+    // the queued entry numbers are compared with the candidate's, which lies at most three past the head
+    assign candidate_entry[b] = head_plus[2'(b) - offset];
+
     always_comb begin
       candidate_held[b] = 1'b0;
       for (int q = 0; q < 8; q++) begin
-        if (queued_valid[q] && queued_entry[q][1:0] == 2'(b) && candidate[b][queued_entry[q][6:2]]) begin
-          candidate_held[b] = 1'b1;
-        end
+        candidate_held[b] = candidate_held[b] | (queued_valid[q] & (queued_entry[q] == candidate_entry[b]));
       end
     end
+
     assign candidate_ready[b] = candidate_valid[b] & candidate_done[b] & ~candidate_held[b];
   end
 

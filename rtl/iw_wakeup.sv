@@ -48,15 +48,8 @@ module iw_wakeup (
   logic [QUEUE-1:0] list_valid;
   logic [QUEUE-1:0][7:0] list_tag;
   logic [QUEUE-1:0][6:0] list_entry;
-  logic [QUEUE-1:0] list_squashed;
   logic [3:0] list_free;
   logic [2:0] list_taken;
-  logic last_flush_kill;
-  logic last_flush_all;
-  logic [6:0] last_flush_entry;
-  logic [6:0] last_head;
-
-  logic [QUEUE-1:0][7:0] queue_tag;
   logic [QUEUE-1:0] queue_squashed;
 
   logic [CANDIDATES-1:0] candidate_present;
@@ -93,37 +86,20 @@ module iw_wakeup (
     );
   end
 
-  // The queue registers hold the last cycle's ranked list and the free slots that took its front, and the flush
-  // of that cycle is applied here. This keeps the late grants and the late flush off the register inputs.
-  for (genvar i = 0; i < QUEUE; i++) begin : g_list
-    iw_squash_check u_list_check (
-      .entry(list_entry[i]),
-      .head(last_head),
-      .flush_entry(last_flush_entry),
-      .flush_all(last_flush_all),
-      .flush_kill(last_flush_kill),
-      .squashed(list_squashed[i])
-    );
-  end
-
+  // The queue registers hold the last cycle's ranked list and the free slots that took its front. The items
+  // taken are masked off here rather than shifted out, which keeps the late grants off the register inputs.
   assign list_taken = 3'(list_free[0]) + 3'(list_free[1]) + 3'(list_free[2]) + 3'(list_free[3]);
 
-  always_comb begin
-    for (int q = 0; q < QUEUE; q++) begin
-      queued_valid[q] = 1'b0;
-      queue_tag[q] = '0;
-      queued_entry[q] = '0;
-      if (q + int'(list_taken) < QUEUE) begin
-        queued_valid[q] = list_valid[q+int'(list_taken)] & ~list_squashed[q+int'(list_taken)];
-        queue_tag[q] = list_tag[q+int'(list_taken)];
-        queued_entry[q] = list_entry[q+int'(list_taken)];
-      end
-    end
-  end
-
   for (genvar q = 0; q < QUEUE; q++) begin : g_queue
+    if (q < 4) begin : g_front
+      assign queued_valid[q] = list_valid[q] & (3'(q) >= list_taken);
+    end else begin : g_back
+      assign queued_valid[q] = list_valid[q];
+    end
+    assign queued_entry[q] = list_entry[q];
+
     iw_squash_check u_queue_check (
-      .entry(queued_entry[q]),
+      .entry(list_entry[q]),
       .head(head),
       .flush_entry(flush_entry),
       .flush_all(flush_all),
@@ -137,8 +113,8 @@ module iw_wakeup (
     for (int q = 0; q < QUEUE; q++) begin
       candidate_present[q] = queued_valid[q];
       candidate_alive[q] = queued_valid[q] & ~queue_squashed[q];
-      candidate_tag[q] = queue_tag[q];
-      candidate_entry[q] = queued_entry[q];
+      candidate_tag[q] = list_tag[q];
+      candidate_entry[q] = list_entry[q];
     end
 
     for (int p = 0; p < 4; p++) begin
@@ -237,15 +213,13 @@ module iw_wakeup (
       pending_valid <= '0;
       list_valid <= '0;
       list_free <= '0;
-      last_flush_kill <= 1'b0;
     end else begin
       for (int p = 0; p < 4; p++) begin
         wake_valid[p] <= grant_claim[p] ? grant_wake[p] : early_alive[p];
       end
       pending_valid <= due_later;
-      list_valid <= item_present;
+      list_valid <= item_alive;
       list_free <= slot_free;
-      last_flush_kill <= flush_kill;
     end
   end
 
@@ -255,9 +229,6 @@ module iw_wakeup (
     end
     list_tag <= item_tag;
     list_entry <= item_entry;
-    last_flush_all <= flush_all;
-    last_flush_entry <= flush_entry;
-    last_head <= head;
   end
 
   always_ff @(posedge clk) begin
