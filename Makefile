@@ -6,7 +6,7 @@ include flow/handoff.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all ci bench mutants coverage early reset-sim reset-sim-fault queue-bound queue-bound-fault bench-rule-fault bench-late-rule-fault macro-lib
+.PHONY: all ci bench mutants coverage early reset-sim reset-sim-fault queue-bound queue-bound-fault bench-rule-fault bench-late-rule-fault bench-96 macro-lib
 .PHONY: power-sources layout-image signoff signoff-run own-checks m7-check m7-check-fault vt-check vt-check-fault final-floorplan-check
 
 SIGNOFF := signoff run signoff/iw.toml -j 6
@@ -35,7 +35,7 @@ early: place macro-lib
 
 # everything that runs on each landing
 ci: mutants early check-floorplan-fault reset-sim reset-sim-fault queue-bound queue-bound-fault bench-rule-fault \
-  bench-late-rule-fault
+  bench-late-rule-fault bench-96
 
 check-floorplan-fault: place
 
@@ -162,6 +162,23 @@ bench-late-rule-fault: bench-rule-fault
 	@grep -q '^BENCH FAIL' build/bench-rule-fault/late.log && ! grep -q '^BENCH PASS' build/bench-rule-fault/late.log \
 	  || { echo "bench-late-rule-fault: the run did not end in BENCH FAIL"; exit 1; }
 	@echo "bench-late-rule-fault: the bench refused the late tag of a retired load"
+
+# the workload at the smallest window that the architects accept; the bench may not override the design's parameter,
+# since the sign-off runs on netlists have none, so the design's default is changed in a copy of its top instead
+BENCH_96_FILES = $(filter-out $(IW_ROOT)/rtl/iw.sv,$(BENCH_FILES)) build/bench-96/iw.sv
+
+bench-96:
+	@mkdir -p build/bench-96
+	sed 's/parameter int ENTRIES = 128/parameter int ENTRIES = 96/' rtl/iw.sv > build/bench-96/iw.sv
+	@grep -q 'parameter int ENTRIES = 96' build/bench-96/iw.sv || { echo "bench-96: rtl/iw.sv has no ENTRIES default of 128"; exit 1; }
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module iw_tb -GENTRIES=96 \
+	  --Mdir build/bench-96/obj -o bench $(BENCH_96_FILES) > build/bench-96/build.log 2>&1 \
+	  || { tail -20 build/bench-96/build.log; exit 1; }
+	build/bench-96/obj/bench +test=workload +period_ns=1.25 > build/bench-96/run.log 2>&1 || true
+	@grep -E '^(workload|FIGURE)' build/bench-96/run.log || true
+	@! grep -q '^BENCH FAIL' build/bench-96/run.log && test "$$(grep -v '^- ' build/bench-96/run.log | tail -1)" = "BENCH PASS" \
+	  || { grep -m5 '^cycle' build/bench-96/run.log; echo "bench-96: the workload did not end in BENCH PASS"; exit 1; }
+	@echo "bench-96: the workload passed at 96 entries"
 
 # depth of the queue of waiting results against every grant sequence of the four ports
 queue-bound:

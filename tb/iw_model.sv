@@ -1,6 +1,6 @@
 module iw_model #(
   parameter int ENTRIES,
-  parameter int AGE_LIMIT = 16
+  parameter int QUEUE_LIMIT = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -113,11 +113,9 @@ module iw_model #(
   logic claim3_far_valid [4];
   int claim3_far_entry [4];
 
-  // displaced results, oldest first, and the slots that the head has waited in the queue
-  int queue_count [4];
-  int queue_entry [4][2];
-  int head_age [4];
-  logic aged [4];
+  // results waiting for a broadcast slot, oldest first
+  int queue_count;
+  int queue_entry [QUEUE_LIMIT];
 
   // retire pipeline, stage 0 drives the ports
   logic retire_valid [2][4];
@@ -133,9 +131,9 @@ module iw_model #(
 
   // coverage seen by the bench
   int count_displaced;
-  int count_displaced_single;
-  int count_aged_slots;
-  int count_queue_two;
+  int count_other_port;
+  int count_queue_peak;
+  int count_queue_full;
   int count_queue_squashed;
   int count_silent_claims;
   int count_retire_holds;
@@ -153,8 +151,8 @@ module iw_model #(
   function automatic logic queued(int entry);
     logic hit;
     hit = 1'b0;
-    for (int q = 0; q < queue_count[entry % 4]; q++) begin
-      if (queue_entry[entry % 4][q] == entry) begin
+    for (int q = 0; q < queue_count; q++) begin
+      if (queue_entry[q] == entry) begin
         hit = 1'b1;
       end
     end
@@ -247,35 +245,14 @@ module iw_model #(
       claim2_valid[p] = 1'b0;
       claim3_near_valid[p] = 1'b0;
       claim3_far_valid[p] = 1'b0;
-      queue_count[p] = 0;
-      head_age[p] = 0;
-      aged[p] = 1'b0;
     end
+    queue_count = 0;
     for (int s = 0; s < 2; s++) begin
       for (int i = 0; i < 4; i++) begin
         retire_valid[s][i] = 1'b0;
       end
     end
   endtask
-
-  function automatic void displace(int port, int entry, logic [1:0] class_latency);
-    if (queue_count[port] >= 2) begin
-      $display("model: displaced result of entry %0d would be the third in the queue of port %0d", entry, port);
-      count_model_errors++;
-      return;
-    end
-    queue_entry[port][queue_count[port]] = entry;
-    queue_count[port]++;
-    count_displaced++;
-    if (class_latency == 2'd1) begin
-      count_displaced_single++;
-    end else begin
-      displaced_seen[entry][class_latency == 2'd3] = 1'b1;
-    end
-    if (queue_count[port] == 2) begin
-      count_queue_two++;
-    end
-  endfunction
 
   task automatic step();
     logic flush_hit;
@@ -295,20 +272,29 @@ module iw_model #(
     logic [7:0] next_wake_tag [4];
     logic grant_valid [4];
     int grant_entry [4];
+    logic single [4];
+    logic slot_valid [4];
+    int slot_entry [4];
+    int list_entry [16];
+    int list_count;
+    int taken_count;
+    int waiting;
     int next_head;
     int next_tail;
     int next_occupancy;
     logic apply_config;
+    logic [3:0] enable_before;
 
     // a queued result holds its producer in the window until the broadcast
-    for (int p = 0; p < 4; p++) begin
-      for (int q = 0; q < queue_count[p]; q++) begin
-        if (age_of(queue_entry[p][q]) >= occupancy || bubble[queue_entry[p][q]]) begin
-          $display("model: queued result of entry %0d on port %0d, which holds no micro-op in the window", queue_entry[p][q], p);
-          count_model_errors++;
-        end
+    for (int q = 0; q < queue_count; q++) begin
+      if (age_of(queue_entry[q]) >= occupancy || bubble[queue_entry[q]]) begin
+        $display("model: queued result of entry %0d, which holds no micro-op in the window", queue_entry[q]);
+        count_model_errors++;
       end
     end
+
+    // a port enabled at the end of this cycle does not free its coming slot
+    enable_before = enable;
 
     // flush decode
     flush_point = int'(flush_entry);
@@ -404,107 +390,6 @@ module iw_model #(
       end
     end
 
-    // the coming slot of each port, decided as if this cycle's flush were absent
-    for (int p = 0; p < 4; p++) begin
-      logic claim1;
-      logic winner_valid;
-      logic popped;
-      logic live;
-      int winner;
-      int keep;
-      entry = grant_entry[p];
-      claim1 = grant_valid[p] && has_dst[entry] && latency[entry] == 2'd1;
-      winner_valid = 1'b1;
-      winner = 0;
-      popped = 1'b0;
-      live = 1'b0;
-      for (int q = 0; q < queue_count[p]; q++) begin
-        if (!squash[queue_entry[p][q]]) begin
-          live = 1'b1;
-        end
-      end
-
-      // an aged head takes the slot, and every claim on it joins the queue, oldest grant first
-      if (aged[p]) begin
-        if (queue_count[p] == 0) begin
-          $display("model: port %0d aged with an empty queue", p);
-          count_model_errors++;
-        end
-        winner = queue_entry[p][0];
-        queue_entry[p][0] = queue_entry[p][1];
-        queue_count[p]--;
-        popped = 1'b1;
-        count_aged_slots++;
-        if (claim3_near_valid[p]) begin
-          displace(p, claim3_near_entry[p], 2'd3);
-        end
-        if (claim2_valid[p]) begin
-          displace(p, claim2_entry[p], 2'd2);
-        end
-        if (claim1) begin
-          displace(p, entry, 2'd1);
-        end
-      end else if (claim1) begin
-        winner = entry;
-        if (claim3_near_valid[p]) begin
-          displace(p, claim3_near_entry[p], 2'd3);
-        end
-        if (claim2_valid[p]) begin
-          displace(p, claim2_entry[p], 2'd2);
-        end
-      end else if (claim2_valid[p]) begin
-        winner = claim2_entry[p];
-        if (claim3_near_valid[p]) begin
-          displace(p, claim3_near_entry[p], 2'd3);
-        end
-      end else if (claim3_near_valid[p]) begin
-        winner = claim3_near_entry[p];
-      end else if (queue_count[p] > 0) begin
-        winner = queue_entry[p][0];
-        queue_entry[p][0] = queue_entry[p][1];
-        queue_count[p]--;
-        popped = 1'b1;
-      end else begin
-        winner_valid = 1'b0;
-      end
-
-      // the head ages while a live result stays queued, and a head that passes AGE_LIMIT slots takes the next
-      if (live && !popped) begin
-        aged[p] = head_age[p] == AGE_LIMIT - 1;
-        head_age[p] = (head_age[p] + 1) % AGE_LIMIT;
-      end else begin
-        aged[p] = 1'b0;
-        head_age[p] = 0;
-      end
-
-      // a winner squashed by this cycle's flush keeps the slot, which then stays empty
-      next_wake_valid[p] = winner_valid && !squash[winner];
-      next_wake_tag[p] = dst[winner];
-      if (winner_valid && squash[winner]) begin
-        count_silent_claims++;
-      end
-
-      // squashed results leave the queue after the decision
-      keep = 0;
-      for (int q = 0; q < queue_count[p]; q++) begin
-        if (squash[queue_entry[p][q]]) begin
-          count_queue_squashed++;
-        end else begin
-          queue_entry[p][keep] = queue_entry[p][q];
-          keep++;
-        end
-      end
-      queue_count[p] = keep;
-
-      // claims on later slots, where a grant squashed now takes no part
-      claim3_near_valid[p] = claim3_far_valid[p] && !squash[claim3_far_entry[p]];
-      claim3_near_entry[p] = claim3_far_entry[p];
-      claim3_far_valid[p] = grant_valid[p] && has_dst[entry] && latency[entry] == 2'd3 && !squash[entry];
-      claim3_far_entry[p] = entry;
-      claim2_valid[p] = grant_valid[p] && has_dst[entry] && latency[entry] == 2'd2 && !squash[entry];
-      claim2_entry[p] = entry;
-    end
-
     // dispatch
     taken = ready_reg && (disp_valid != 4'b0000);
     packet = disp_config && disp_valid[0];
@@ -589,6 +474,89 @@ module iw_model #(
       config_pending = 1'b0;
     end
 
+    // coming slots, before this cycle's flush
+    for (int p = 0; p < 4; p++) begin
+      entry = grant_entry[p];
+      single[p] = grant_valid[p] && has_dst[entry] && latency[entry] == 2'd1;
+      slot_valid[p] = single[p];
+      slot_entry[p] = entry;
+    end
+    list_count = 0;
+    waiting = queue_count;
+    for (int q = 0; q < queue_count; q++) begin
+      list_entry[list_count] = queue_entry[q];
+      list_count++;
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (claim3_near_valid[p]) begin
+        list_entry[list_count] = claim3_near_entry[p];
+        list_count++;
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (claim2_valid[p]) begin
+        list_entry[list_count] = claim2_entry[p];
+        list_count++;
+      end
+    end
+    taken_count = 0;
+    for (int p = 0; p < 4; p++) begin
+      if (enable_before[p] && !single[p] && taken_count < list_count) begin
+        slot_valid[p] = 1'b1;
+        slot_entry[p] = list_entry[taken_count];
+        taken_count++;
+      end
+    end
+
+    // leftovers in order
+    if (list_count - taken_count > QUEUE_LIMIT) begin
+      $display("model: %0d results left without a slot, more than the %0d that may wait", list_count - taken_count, QUEUE_LIMIT);
+      count_model_errors++;
+    end
+    queue_count = 0;
+    for (int n = taken_count; n < list_count; n++) begin
+      entry = list_entry[n];
+      if (n >= waiting) begin
+        count_displaced++;
+        displaced_seen[entry][latency[entry] == 2'd3] = 1'b1;
+      end
+      if (squash[entry]) begin
+        count_queue_squashed++;
+      end else if (queue_count < QUEUE_LIMIT) begin
+        queue_entry[queue_count] = entry;
+        queue_count++;
+      end
+    end
+    if (list_count - taken_count > count_queue_peak) begin
+      count_queue_peak = list_count - taken_count;
+    end
+    if (list_count - taken_count >= QUEUE_LIMIT) begin
+      count_queue_full++;
+    end
+
+    // silent slots
+    for (int p = 0; p < 4; p++) begin
+      next_wake_valid[p] = slot_valid[p] && !squash[slot_entry[p]];
+      next_wake_tag[p] = dst[slot_entry[p]];
+      if (slot_valid[p] && squash[slot_entry[p]]) begin
+        count_silent_claims++;
+      end
+      if (next_wake_valid[p] && slot_entry[p] % 4 != p) begin
+        count_other_port++;
+      end
+    end
+
+    // claims on later slots
+    for (int p = 0; p < 4; p++) begin
+      entry = grant_entry[p];
+      claim3_near_valid[p] = claim3_far_valid[p] && !squash[claim3_far_entry[p]];
+      claim3_near_entry[p] = claim3_far_entry[p];
+      claim3_far_valid[p] = grant_valid[p] && has_dst[entry] && latency[entry] == 2'd3 && !squash[entry];
+      claim3_far_entry[p] = entry;
+      claim2_valid[p] = grant_valid[p] && has_dst[entry] && latency[entry] == 2'd2 && !squash[entry];
+      claim2_entry[p] = entry;
+    end
+
     // issue pipeline with kill of squashed grants
     for (int p = 0; p < 4; p++) begin
       issue_valid[0][p] = issue_valid[1][p] && !squash[issue_entry[1][p]];
@@ -629,9 +597,9 @@ module iw_model #(
 
   initial begin
     count_displaced = 0;
-    count_displaced_single = 0;
-    count_aged_slots = 0;
-    count_queue_two = 0;
+    count_other_port = 0;
+    count_queue_peak = 0;
+    count_queue_full = 0;
     count_queue_squashed = 0;
     count_silent_claims = 0;
     count_retire_holds = 0;

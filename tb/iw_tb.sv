@@ -1,11 +1,7 @@
-module iw_tb;
-
-  // window size of the design, which the bench cannot read from it
-  localparam int ENTRIES = 128;
-
-  // waits of a queued result in slots after its own: at the head of the queue from the start, and the longest
-  localparam int HEAD_WAIT = 17;
-  localparam int QUEUE_WAIT = 34;
+module iw_tb #(
+  // the bench cannot read the design's size, so a build at another size sets both
+  parameter int ENTRIES = 128
+);
 
   // micro-op states in the sender
   localparam int STATE_FREE = 0;
@@ -39,7 +35,7 @@ module iw_tb;
   localparam int REGS = 32;
   localparam int TAGS = 256;
   localparam int QUEUE = 256;
-  localparam int HISTORY = 16;
+  localparam int GRANTS = 256;
   localparam int TRACE = 16384;
   localparam int LATE_QUEUE = 64;
   localparam int NEVER = 32'h3fffffff;
@@ -316,6 +312,7 @@ module iw_tb;
   int knob_has_dst;
   int knob_latency [4];
   int knob_dependent;
+  int knob_recent;
   int knob_unused_source;
   int knob_complete_min;
   int knob_complete_max;
@@ -327,6 +324,7 @@ module iw_tb;
   int knob_flush_all;
   int knob_flush_random;
   int knob_flush_outside;
+  int knob_hold_flush;
   int knob_duplicate;
   int knob_spurious;
   int knob_config;
@@ -370,9 +368,8 @@ module iw_tb;
   int sent_late_id [2];
   int sent_late_count;
 
-  // history of the model's select, for the dependent figures
-  logic select_history_valid [HISTORY][4];
-  int select_history_entry [HISTORY][4];
+  // micro-op granted on each port, by grant cycle
+  int grant_history [GRANTS][4];
 
   // statistics
   int count_taken_uops;
@@ -400,13 +397,15 @@ module iw_tb;
   int count_flush_with_take;
   int count_flush_with_complete;
   int count_late_wakes;
-  int count_late_single;
+  int count_other_port;
+  int longest_wait;
   int count_disabled_bubbles;
   int count_withdrawn;
   int count_recovered_commits;
   int count_ignored_takes;
   int count_represented;
   int consumers_by_class [4];
+  logic pair_enable;
   int pair_count;
   int pair_gap_max;
   int pair_span_max;
@@ -417,6 +416,7 @@ module iw_tb;
   int trace_issued [TRACE];
   int trace_retired [TRACE];
   logic [3:0] trace_wake [TRACE];
+  logic [3:0] trace_single [TRACE];
 
   // random numbers independent of the simulator's own
   function automatic logic [31:0] random_word();
@@ -794,7 +794,11 @@ module iw_tb;
       int source;
       used = 1'b1;
       if (chance(knob_dependent) && recent_count > 0) begin
-        source = recent_reg[below(recent_count < 8 ? recent_count : 8)];
+        if (knob_recent < 8) begin
+          source = recent_reg[(recent_count - 1 - below(recent_count < knob_recent ? recent_count : knob_recent)) % 8];
+        end else begin
+          source = recent_reg[below(recent_count < 8 ? recent_count : 8)];
+        end
       end else if (chance(knob_unused_source)) begin
         used = 1'b0;
         source = 0;
@@ -940,19 +944,24 @@ module iw_tb;
     end
   endfunction
 
-  // a fixed-latency broadcast comes on its own port, at grant + L or later when displaced, but never more than
-  // QUEUE_WAIT slots late
+  // broadcast cycle and port
   function automatic void judge_wake(int r, int grant, int port);
-    if (uop_wake_cycle[r] < grant + int'(uop_latency[r]) || uop_wake_cycle[r] > grant + int'(uop_latency[r]) + QUEUE_WAIT ||
-        uop_wake_port[r] != port) begin
-      fail($sformatf("micro-op %0d (tag %h, latency %0d, port %0d, granted %0d) broadcast in cycle %0d on port %0d",
-                     uop_number[r], uop_dst_tag[r], uop_latency[r], port, grant, uop_wake_cycle[r], uop_wake_port[r]));
+    int due;
+    due = grant + int'(uop_latency[r]);
+    if (uop_latency[r] == 2'd1 && (uop_wake_cycle[r] != due || uop_wake_port[r] != port)) begin
+      fail($sformatf("micro-op %0d (tag %h, latency 1, port %0d, granted %0d) broadcast in cycle %0d on port %0d, expected cycle %0d on its own port",
+                     uop_number[r], uop_dst_tag[r], port, grant, uop_wake_cycle[r], uop_wake_port[r], due));
     end
-    if (uop_wake_cycle[r] > grant + int'(uop_latency[r])) begin
+    if (uop_wake_cycle[r] < due) begin
+      fail($sformatf("micro-op %0d (tag %h, latency %0d, port %0d, granted %0d) broadcast in cycle %0d, before its slot",
+                     uop_number[r], uop_dst_tag[r], uop_latency[r], port, grant, uop_wake_cycle[r]));
+    end
+    if (uop_wake_cycle[r] > due) begin
       count_late_wakes++;
-      if (uop_latency[r] == 2'd1) begin
-        count_late_single++;
-      end
+      if (uop_wake_cycle[r] - due > longest_wait) longest_wait = uop_wake_cycle[r] - due;
+    end
+    if (uop_wake_port[r] != port) begin
+      count_other_port++;
     end
   endfunction
 
@@ -969,6 +978,7 @@ module iw_tb;
     logic ok;
     logic other_ready;
     for (int p = 0; p < 4; p++) begin
+      grant_history[(cycle + GRANTS - 3) % GRANTS][p] = -1;
       if (dut_iss_valid[p] === 1'b1) begin
         count_issued++;
         if (cycle < TRACE) trace_issued[cycle]++;
@@ -1012,8 +1022,15 @@ module iw_tb;
         end
 
         // own broadcast, which a displaced result may still owe
+        grant_history[grant % GRANTS][p] = id;
+        if (grant >= 0 && grant < TRACE && uop_has_dst[r] && uop_latency[r] == 2'd1) begin
+          trace_single[grant][p] = 1'b1;
+        end
         if (uop_has_dst[r] && uop_latency[r] != 2'd0) begin
-          if (uop_wake_cycle[r] < 0) begin
+          if (uop_wake_cycle[r] < 0 && uop_latency[r] == 2'd1) begin
+            fail($sformatf("micro-op %0d (tag %h, latency 1, port %0d, granted %0d) on its issue port without a broadcast",
+                           id, uop_dst_tag[r], p, grant));
+          end else if (uop_wake_cycle[r] < 0) begin
             uop_wake_owed[r] = 1'b1;
             owed_wakes++;
           end else begin
@@ -1023,24 +1040,27 @@ module iw_tb;
           fail($sformatf("micro-op %0d without a fixed-latency result was broadcast", id));
         end
 
-        // dependent figures
+        // a dependent counts only when its single-cycle producer alone held it back, not when an older micro-op
+        // took its port in the producer's slot
         for (int s = 0; s < 2; s++) begin
           producer = uop_src_producer[r][s];
           pr = at(producer);
-          if (!uop_src_ready[r][s] && producer >= 0 && uop_number[pr] == producer && uop_latency[pr] == 2'd1 &&
-              uop_wake_cycle[pr] >= 0 && uop_issue_cycle[pr] >= 0) begin
-            wake = uop_wake_cycle[pr];
+          if (pair_enable && !uop_src_ready[r][s] && producer >= 0 && uop_number[pr] == producer && uop_latency[pr] == 2'd1 &&
+              uop_issue_cycle[pr] >= 0 && grant - (uop_issue_cycle[pr] - 2) < GRANTS - 8) begin
+            wake = uop_issue_cycle[pr] - 2;
             other = uop_src_producer[r][1 - s];
             other_ready = uop_src_ready[r][1 - s];
             if (!other_ready && other >= 0 && uop_number[at(other)] == other) begin
               other_ready = (uop_wake_cycle[at(other)] >= 0 && uop_wake_cycle[at(other)] <= wake) ||
                             (uop_late_cycle[at(other)] >= 0 && uop_late_cycle[at(other)] < wake);
             end
-            if (other_ready && uop_take_cycle[r] < wake && cycle - wake < HISTORY - 4 &&
-                select_history_valid[wake % HISTORY][p] && select_history_entry[wake % HISTORY][p] == entry) begin
+            if (other_ready && uop_take_cycle[r] < wake && !(grant > wake && grant_history[wake % GRANTS][p] >= 0 &&
+                grant_history[wake % GRANTS][p] < id)) begin
               pair_count++;
               if (cycle - uop_issue_cycle[pr] > pair_gap_max) pair_gap_max = cycle - uop_issue_cycle[pr];
-              if (cycle - wake + 1 > pair_span_max) pair_span_max = cycle - wake + 1;
+              if (uop_wake_cycle[pr] >= 0 && cycle - uop_wake_cycle[pr] + 1 > pair_span_max) begin
+                pair_span_max = cycle - uop_wake_cycle[pr] + 1;
+              end
             end
           end
         end
@@ -1297,6 +1317,21 @@ module iw_tb;
       end
     end
 
+    // flush during a retire hold
+    if (knob_hold_flush > 0 && model.occupancy > 1 && model.done[model.head] && model.queued(model.head) &&
+        chance(knob_hold_flush)) begin
+      for (int a = 1 + below(model.occupancy - 1); a < model.occupancy; a++) begin
+        entry = (model.head + a) % ENTRIES;
+        if (!model.done[entry] && !model.bubble[entry]) begin
+          if (a < best_age) begin
+            best_age = a;
+            best_entry = entry;
+          end
+          break;
+        end
+      end
+    end
+
     if (want_all) begin
       flush_valid = 1'b1;
       flush_all = 1'b1;
@@ -1317,7 +1352,7 @@ module iw_tb;
       flush_all = 1'b0;
       flush_entry = 7'((model.head + model.occupancy + below(ENTRIES - model.occupancy)) % ENTRIES);
       request_outside = 1'b0;
-    end else if (!held_valid && model.occupancy < ENTRIES && chance(knob_flush_outside)) begin
+    end else if (!held_valid && !force_present && model.occupancy < ENTRIES && chance(knob_flush_outside)) begin
       // a flush outside the window changes nothing, so no bundle is presented beside it
       flush_valid = 1'b1;
       flush_all = 1'b0;
@@ -1830,10 +1865,6 @@ module iw_tb;
         reset_seen = 1'b1;
       end
     end
-    for (int p = 0; p < 4; p++) begin
-      select_history_valid[cycle % HISTORY][p] = model.select_valid[p];
-      select_history_entry[cycle % HISTORY][p] = model.select_entry[p];
-    end
 
     if (reset_seen) begin
       compare_outputs();
@@ -1952,6 +1983,7 @@ module iw_tb;
     knob_latency[2] = 0;
     knob_latency[3] = 0;
     knob_dependent = 0;
+    knob_recent = 8;
     knob_unused_source = 1000;
     knob_complete_min = 1;
     knob_complete_max = 1;
@@ -1963,6 +1995,7 @@ module iw_tb;
     knob_flush_all = 0;
     knob_flush_random = 0;
     knob_flush_outside = 0;
+    knob_hold_flush = 0;
     knob_duplicate = 0;
     knob_spurious = 0;
     knob_config = 0;
@@ -1982,6 +2015,7 @@ module iw_tb;
     end
     knob_latency[1] += 50;
     knob_dependent = between(100, 700);
+    knob_recent = 8;
     knob_unused_source = between(200, 700);
     knob_complete_min = 1;
     knob_complete_max = between(1, 12);
@@ -1993,6 +2027,7 @@ module iw_tb;
     knob_flush_all = between(0, 4);
     knob_flush_random = between(0, 10);
     knob_flush_outside = between(0, 20);
+    knob_hold_flush = 0;
     knob_duplicate = between(0, 100);
     knob_spurious = between(0, 60);
     knob_config = between(0, 10);
@@ -2045,12 +2080,6 @@ module iw_tb;
     request_uop = -1;
     sent_complete_count = 0;
     sent_late_count = 0;
-    for (int h = 0; h < HISTORY; h++) begin
-      for (int p = 0; p < 4; p++) begin
-        select_history_valid[h][p] = 1'b0;
-        select_history_entry[h][p] = 0;
-      end
-    end
     count_taken_uops = 0;
     count_taken_bundles = 0;
     count_issued = 0;
@@ -2076,7 +2105,8 @@ module iw_tb;
     count_flush_with_take = 0;
     count_flush_with_complete = 0;
     count_late_wakes = 0;
-    count_late_single = 0;
+    count_other_port = 0;
+    longest_wait = 0;
     count_disabled_bubbles = 0;
     count_withdrawn = 0;
     count_recovered_commits = 0;
@@ -2086,9 +2116,15 @@ module iw_tb;
     for (int l = 0; l < 4; l++) begin
       consumers_by_class[l] = 0;
     end
+    pair_enable = 1'b0;
     pair_count = 0;
     pair_gap_max = 0;
     pair_span_max = 0;
+    for (int c = 0; c < GRANTS; c++) begin
+      for (int p = 0; p < 4; p++) begin
+        grant_history[c][p] = -1;
+      end
+    end
     for (int i = 0; i < 4096; i++) begin
       bundle_take_cycle[i] = 0;
     end
@@ -2101,6 +2137,7 @@ module iw_tb;
       trace_issued[i] = 0;
       trace_retired[i] = 0;
       trace_wake[i] = 4'b0000;
+      trace_single[i] = 4'b0000;
     end
     quiet_knobs();
     reset_sender();
@@ -2154,41 +2191,80 @@ module iw_tb;
     holds_released = 1'b0;
   endtask
 
-  // sustained traffic for throughput and power
-  task automatic test_workload();
-    int from_cycle;
-    int to_cycle;
+  // full bundles at a latency mix
+  task automatic sustained_phase(string name, int single, int double, int triple, int warm, int length,
+                                 output real dispatch_rate, output real issue_rate, output real retire_rate);
     int taken;
     int issued;
     int retired;
     quiet_knobs();
-    knob_has_dst = 800;
-    knob_dependent = 100;
-    generate_limit = 1000;
+    knob_has_dst = 1000;
+    knob_latency[1] = single;
+    knob_latency[2] = double;
+    knob_latency[3] = triple;
+    taken = count_taken_uops;
+    generate_limit = NEVER;
+    generate_random = 1'b1;
+    while (count_taken_uops == taken) begin
+      @(tick_done);
+    end
+    wait_cycles(warm);
+    taken = count_taken_uops;
+    issued = count_issued;
+    retired = count_retired;
+    wait_cycles(length);
+    dispatch_rate = real'(count_taken_uops - taken) / real'(length);
+    issue_rate = real'(count_issued - issued) / real'(length);
+    retire_rate = real'(count_retired - retired) / real'(length);
+    generate_random = 1'b0;
+    wait_idle(2000);
+    $display("%s: dispatch %0.3f issue %0.3f retire %0.3f a cycle over %0d cycles", name, dispatch_rate, issue_rate,
+             retire_rate, length);
+    if (dispatch_rate < 3.95 || issue_rate < 3.95 || retire_rate < 3.95) begin
+      fail($sformatf("%s: below the sustained four a cycle (at least 3.95)", name));
+    end
+  endtask
+
+  // sustained traffic for throughput and power
+  task automatic test_workload();
+    real dispatch_rate;
+    real issue_rate;
+    real retire_rate;
+    real unused_rate;
+    sustained_phase("workload 90/5/5", 900, 50, 50, 300, 5000, dispatch_rate, issue_rate, retire_rate);
+    $display("FIGURE dispatch_per_cycle %0.3f", dispatch_rate);
+    $display("FIGURE issue_per_cycle %0.3f", issue_rate);
+    $display("FIGURE retire_per_cycle %0.3f", retire_rate);
+    sustained_phase("workload 85/10/5", 850, 100, 50, 300, 5000, unused_rate, unused_rate, unused_rate);
+    sustained_phase("workload latency 1", 1000, 0, 0, 300, 1000, unused_rate, unused_rate, unused_rate);
+
+    // dependents of recent producers
+    pair_enable = 1'b1;
+    quiet_knobs();
+    knob_has_dst = 1000;
+    knob_latency[1] = 900;
+    knob_latency[2] = 50;
+    knob_latency[3] = 50;
+    knob_dependent = 150;
+    knob_recent = 6;
+    generate_limit = generated + 2000;
     generate_random = 1'b1;
     while (generated < generate_limit || queue_count > 0 || held_valid) begin
       @(tick_done);
     end
+    generate_random = 1'b0;
     wait_idle(2000);
-
-    from_cycle = bundle_take_cycle[100];
-    to_cycle = bundle_take_cycle[generate_limit - 100];
-    taken = 0;
-    issued = 0;
-    retired = 0;
-    for (int c = from_cycle; c < to_cycle; c++) begin
-      taken += trace_taken[c];
-      issued += trace_issued[c];
-      retired += trace_retired[c];
+    pair_enable = 1'b0;
+    $display("workload dependents: %0d dependents that waited only for a single-cycle producer, longest gap %0d, longest span from the broadcast %0d, results displaced %0d, broadcast on another port %0d",
+             pair_count, pair_gap_max, pair_span_max, model.count_displaced, count_other_port);
+    if (pair_count == 0 || pair_gap_max != 1 || pair_span_max != 4) begin
+      fail("workload dependents: a dependent that waited only for its single-cycle producer did not issue one cycle after it");
     end
-    $display("steady window: cycles %0d to %0d", from_cycle, to_cycle);
-    $display("FIGURE dispatch_per_cycle %0.3f", real'(taken) / real'(to_cycle - from_cycle));
-    $display("FIGURE issue_per_cycle %0.3f", real'(issued) / real'(to_cycle - from_cycle));
-    $display("FIGURE retire_per_cycle %0.3f", real'(retired) / real'(to_cycle - from_cycle));
+    $display("FIGURE dependent_issue_gap %0d", pair_gap_max);
+    $display("FIGURE wakeup_to_payload_cycles %0d", pair_span_max);
   endtask
 
-  // port 0 repeats one latency-2 micro-op and 32 of latency 1, the other ports latency 1, every source ready and every
-  // completion as early as allowed, so that the displaced latency-2 result waits until its queue head ages
+  // latency-2 result starved of slots
   task automatic test_queue_starve();
     int group;
     int groups;
@@ -2200,17 +2276,15 @@ module iw_tb;
     int taken;
     int issued;
     int retired;
-    int idle_retire;
-    int idle_take;
     int checked;
     int longest;
-    real retire_rate;
     slot_spec_t slots [4];
     quiet_knobs();
     group = 33;
     groups = 30;
     bundles = group * groups;
     first_bundle = count_taken_bundles;
+    knob_has_dst = 1000;
     for (int n = 0; n < bundles; n++) begin
       for (int k = 0; k < 4; k++) begin
         slots[k] = op(1 + (4 * n + k) % (REGS - 1), -1, -1, k == 0 && n % group == 0 ? 2 : 1);
@@ -2233,41 +2307,37 @@ module iw_tb;
     taken = 0;
     issued = 0;
     retired = 0;
-    idle_retire = 0;
-    idle_take = 0;
     for (int c = from_cycle; c < to_cycle; c++) begin
       taken += trace_taken[c];
       issued += trace_issued[c];
       retired += trace_retired[c];
-      idle_retire += int'(trace_retired[c] == 0);
-      idle_take += int'(trace_taken[c] == 0);
     end
-    retire_rate = real'(retired) / real'(to_cycle - from_cycle);
 
-    // each latency-2 result: grant, its own slot, broadcast, completion and retire
+    // first free slot and retire
     checked = 0;
     longest = 0;
     for (int g = 0; g < groups; g++) begin
       int r;
       int grant;
       int wake;
+      int free;
       int retire;
       r = at(starved[g]);
       grant = uop_issue_cycle[r] - 3;
       wake = uop_wake_cycle[r];
       retire = uop_report_cycle[r] - 2;
-      if (wake - (grant + 2) > longest) longest = wake - (grant + 2);
-      if (g < 3 || g == groups / 2) begin
-        string stalls;
-        stalls = "";
-        for (int c = grant; c < retire + 6; c++) begin
-          if (trace_retired[c + 2] == 0) stalls = $sformatf("%s %0d", stalls, c);
-        end
-        $display("queue starve group %0d: entry %0d granted in cycle %0d for slot %0d, broadcast in %0d after %0d slots, done in %0d, retired in %0d; nothing retired in cycles%s",
-                 g, uop_entry[r], grant, grant + 2, wake, wake - (grant + 2), uop_complete_cycle[r], retire, stalls);
+      free = grant + 2;
+      while (free < TRACE - 1 && trace_single[free - 1] == 4'b1111) begin
+        free++;
       end
-
-      // done and the oldest micro-op while its result waits: it leaves the queue and retires in its broadcast cycle
+      if (wake - (grant + 2) > longest) longest = wake - (grant + 2);
+      if (g < 2) begin
+        $display("queue starve group %0d: entry %0d granted in cycle %0d for slot %0d, broadcast in %0d on port %0d, done in %0d, retired in %0d",
+                 g, uop_entry[r], grant, grant + 2, wake, uop_wake_port[r], uop_complete_cycle[r], retire);
+      end
+      if (wake != free) begin
+        fail($sformatf("queue starve group %0d: result broadcast in cycle %0d, the first free slot is in %0d", g, wake, free));
+      end
       if (uop_complete_cycle[r] < wake && uop_report_cycle[at(starved[g] - 1)] <= wake + 1) begin
         checked++;
         if (retire != wake) begin
@@ -2275,22 +2345,99 @@ module iw_tb;
         end
       end
     end
-    $display("queue starve: cycles %0d to %0d, %0d with no retire and %0d with no bundle taken, longest wait %0d slots, %0d results retired in their broadcast cycle",
-             from_cycle, to_cycle, idle_retire, idle_take, longest, checked);
-    $display("queue starve: dispatch_per_cycle %0.3f issue_per_cycle %0.3f retire_per_cycle %0.3f",
-             real'(taken) / real'(to_cycle - from_cycle), real'(issued) / real'(to_cycle - from_cycle), retire_rate);
-    if (checked == 0) begin
-      fail("queue starve: no displaced result was waiting at the head when it was broadcast");
+    $display("queue starve: cycles %0d to %0d, longest wait %0d slots, %0d results retired in their broadcast cycle, deepest queue %0d",
+             from_cycle, to_cycle, longest, checked, model.count_queue_peak);
+    $display("queue_starve: dispatch %0.3f issue %0.3f retire %0.3f a cycle", real'(taken) / real'(to_cycle - from_cycle),
+             real'(issued) / real'(to_cycle - from_cycle), real'(retired) / real'(to_cycle - from_cycle));
+    if (checked == 0 || longest == 0) begin
+      fail("queue starve: no result waited for a slot while its micro-op was done and the oldest");
     end
-    if (retire_rate < 3.95) begin
-      fail($sformatf("queue starve: %0.3f retires a cycle, below the sustained four (at least 3.95)", retire_rate));
+    if (model.count_queue_peak > 8) begin
+      fail($sformatf("queue starve: %0d results waited for a slot at once", model.count_queue_peak));
     end
+  endtask
+
+  // latency-2 result in a single-cycle stream
+  task automatic dependent_displaced_stream();
+    int lead;
+    int length;
+    int uops [64];
+    int first_take;
+    int grant;
+    int producer;
+    int dependent;
+    int single;
+    int producer_grant;
+    int dependent_grant;
+    int blocked;
+    int late_pairs;
+    quiet_knobs();
+    wait_idle(600);
+    lead = 4;
+    length = 48;
+    for (int n = 0; n < length; n++) begin
+      uops[n] = push_bundle(op(1 + n % 8, -1, -1, n == lead ? 2 : 1), op(9 + n % 8, n == 0 ? -1 : 1 + (n - 1) % 8, -1, 1),
+                            op(17 + n % 7, -1, -1, 1), op(24 + n % 7, -1, -1, 1));
+    end
+    wait_idle(1000);
+
+    // stream as planned
+    grant = uop_issue_cycle[at(uops[lead])] - 3;
+    first_take = uop_take_cycle[at(uops[0])];
+    for (int n = 0; n < length; n++) begin
+      if (uop_take_cycle[at(uops[n])] != first_take + n || uop_issue_cycle[at(uops[n])] != first_take + n + 4) begin
+        fail($sformatf("displaced stream: bundle %0d taken in cycle %0d and its slot 0 granted in %0d, expected %0d and %0d", n,
+                       uop_take_cycle[at(uops[n])], uop_issue_cycle[at(uops[n])] - 3, first_take + n, first_take + n + 1));
+        break;
+      end
+    end
+
+    // both broadcasts
+    single = uops[lead + 18];
+    $display("displaced stream: latency-2 micro-op granted in cycle %0d, broadcast in %0d on port %0d; single-cycle micro-op granted in %0d broadcast in %0d on port %0d, its dependent on port 1 in %0d",
+             grant, uop_wake_cycle[at(uops[lead])], uop_wake_port[at(uops[lead])], uop_issue_cycle[at(single)] - 3,
+             uop_wake_cycle[at(single)], uop_wake_port[at(single)], uop_issue_cycle[at(single + 5)]);
+    if (uop_wake_cycle[at(uops[lead])] < grant + 2 || uop_state[at(uops[lead])] != STATE_RETIRED) begin
+      fail("displaced stream: the latency-2 result was lost");
+    end
+    if (uop_issue_cycle[at(single)] - 3 != grant + 18 || uop_wake_cycle[at(single)] != grant + 19 || uop_wake_port[at(single)] != 0) begin
+      fail($sformatf("displaced stream: single-cycle micro-op granted in cycle %0d on port 0 broadcast in %0d on port %0d, expected %0d on port 0",
+                     uop_issue_cycle[at(single)] - 3, uop_wake_cycle[at(single)], uop_wake_port[at(single)], grant + 19));
+    end
+
+    // the latency-2 result's dependent takes port 1 in grant + 2, so every later link of the chain issues two
+    // cycles after its producer
+    if (uop_issue_cycle[at(single + 5)] != grant + 23 || uop_issue_port[at(single + 5)] != 1) begin
+      fail($sformatf("displaced stream: dependent of the single-cycle micro-op on port %0d in cycle %0d, expected port 1 in %0d",
+                     uop_issue_port[at(single + 5)], uop_issue_cycle[at(single + 5)], grant + 23));
+    end
+
+    // port 1 dependents
+    late_pairs = 0;
+    for (int n = 1; n < length; n++) begin
+      producer = uops[n - 1];
+      dependent = uops[n] + 1;
+      if (n - 1 == lead) continue;
+      producer_grant = uop_issue_cycle[at(producer)] - 3;
+      dependent_grant = uop_issue_cycle[at(dependent)] - 3;
+      blocked = 0;
+      for (int c = producer_grant + 1; c < dependent_grant; c++) begin
+        if (grant_history[c % GRANTS][1] >= 0 && grant_history[c % GRANTS][1] < dependent) blocked++;
+      end
+      if (dependent_grant > producer_grant + 1) late_pairs++;
+      if (dependent_grant <= producer_grant || blocked != dependent_grant - producer_grant - 1) begin
+        fail($sformatf("displaced stream: dependent %0d granted in cycle %0d, its producer in %0d, port 1 held by older micro-ops in %0d cycles between",
+                       dependent, dependent_grant, producer_grant, blocked));
+      end
+    end
+    $display("displaced stream: %0d of %0d dependents on port 1 waited for older ones after their producer", late_pairs, length - 2);
   endtask
 
   // chains of single-cycle micro-ops
   task automatic test_dependent();
     slot_spec_t slots [4];
     quiet_knobs();
+    dependent_displaced_stream();
     for (int pattern = 0; pattern < 3; pattern++) begin
       for (int n = 0; n < 60; n++) begin
         for (int k = 0; k < 4; k++) begin
@@ -2320,12 +2467,11 @@ module iw_tb;
     generate_random = 1'b0;
     wait_idle(2000);
 
-    $display("dependent pairs measured: %0d", pair_count);
-    if (pair_count == 0) begin
-      fail("no dependent pair was measured");
+    $display("dependents of latency 0/1/2/3: %0d %0d %0d %0d", consumers_by_class[0], consumers_by_class[1],
+             consumers_by_class[2], consumers_by_class[3]);
+    if (consumers_by_class[1] == 0) begin
+      fail("no dependent of a single-cycle producer");
     end
-    $display("FIGURE dependent_issue_gap %0d", pair_gap_max);
-    $display("FIGURE wakeup_to_payload_cycles %0d", pair_span_max);
   endtask
 
   // an exception or a mispredict in each retire lane, with completed micro-ops behind it
@@ -2497,60 +2643,7 @@ module iw_tb;
     reuse_first = 1'b0;
   endtask
 
-  // a single-cycle dependent beside a stream of latency-3 grants on its port
-  task automatic latency_stream();
-    int stream [31];
-    int first;
-    int producer;
-    int dependent;
-    int gap;
-    int late_count;
-    int displaced_before;
-    quiet_knobs();
-    displaced_before = model.count_displaced;
-    wait_idle(600);
-    while (model.tail != ENTRIES - 8) begin
-      for (int n = ((ENTRIES - 8 - model.tail + ENTRIES) % ENTRIES) / 4; n > 0; n--) begin
-        void'(push_bundle(op(-1, -1, -1, 1), op(-1, -1, -1, 1), op(-1, -1, -1, 1), op(-1, -1, -1, 1)));
-      end
-      wait_idle(600);
-    end
-
-    // the producer waits behind two latency-3 results of its own, so the stream is running when it goes
-    first = push_bundle(op(8, -1, -1, 3), op(4, -1, -1, 3), op(6, 4, -1, 3), empty_slot());
-    stream[0] = first;
-    stream[1] = push_bundle(op(9, -1, -1, 3), op(5, 6, -1, 1), empty_slot(), empty_slot());
-    producer = stream[1] + 1;
-    dependent = push_bundle(op(7, 5, -1, 1), empty_slot(), empty_slot(), empty_slot());
-    for (int n = 2; n < 31; n++) begin
-      stream[n] = push_bundle(op(10 + n % 16, -1, -1, 3), empty_slot(), empty_slot(), empty_slot());
-    end
-    wait_idle(600);
-
-    gap = uop_issue_cycle[at(dependent)] - uop_issue_cycle[at(producer)];
-    $display("latency stream: producer entry %0d issued on port %0d in cycle %0d, dependent entry %0d on port %0d in cycle %0d, gap %0d",
-             uop_entry[at(producer)], uop_issue_port[at(producer)], uop_issue_cycle[at(producer)],
-             uop_entry[at(dependent)], uop_issue_port[at(dependent)], uop_issue_cycle[at(dependent)], gap);
-    if (uop_entry[at(dependent)] != 0 || uop_issue_port[at(producer)] != 1 || uop_issue_port[at(dependent)] != 0 || gap != 1) begin
-      fail($sformatf("latency stream: dependent issued %0d cycles after its single-cycle producer, expected 1", gap));
-    end
-    late_count = 0;
-    for (int n = 0; n < 31; n++) begin
-      if (uop_wake_cycle[at(stream[n])] < 0) begin
-        fail($sformatf("latency stream: result of micro-op %0d never broadcast", stream[n]));
-      end else if (uop_wake_cycle[at(stream[n])] > uop_issue_cycle[at(stream[n])]) begin
-        late_count++;
-      end
-    end
-    $display("latency stream: %0d latency-3 results broadcast late, %0d displaced in the model", late_count,
-             model.count_displaced - displaced_before);
-    if (late_count == 0 || model.count_displaced == displaced_before) begin
-      fail("latency stream: no latency-3 result was displaced");
-    end
-  endtask
-
-  // a latency-3 result displaced behind a run of single-cycle grants on its port, while its producer is done at the
-  // head and a younger micro-op writes the same register again
+  // retire held by a queued result
   task automatic latency_retire_held();
     int producer;
     int rewrite;
@@ -2558,16 +2651,18 @@ module iw_tb;
     int start;
     int grant;
     int wake;
+    int free;
     int held_from;
     int held_to;
     int head_moved;
     int first_report;
     quiet_knobs();
+    knob_has_dst = 1000;
     wait_idle(600);
-    producer = push_bundle(op(1, -1, -1, 3), empty_slot(), empty_slot(), empty_slot());
-    rewrite = push_bundle(op(2, -1, -1, 1), op(1, -1, -1, 1), empty_slot(), empty_slot()) + 1;
-    for (int n = 0; n < 24; n++) begin
-      void'(push_bundle(op(3 + n % 8, -1, -1, 1), empty_slot(), empty_slot(), empty_slot()));
+    producer = push_bundle(op(1, -1, -1, 3), op(3, -1, -1, 1), op(4, -1, -1, 1), op(5, -1, -1, 1));
+    rewrite = push_bundle(op(2, -1, -1, 1), op(1, -1, -1, 1), op(6, -1, -1, 1), op(7, -1, -1, 1)) + 1;
+    for (int n = 0; n < ENTRIES / 4 + 4; n++) begin
+      void'(push_bundle(op(8 + n % 6, -1, -1, 1), op(14 + n % 6, -1, -1, 1), op(20 + n % 6, -1, -1, 1), op(26 + n % 5, -1, -1, 1)));
     end
     wait_state(producer, STATE_WINDOW, 50);
     entry = uop_entry[at(producer)];
@@ -2593,15 +2688,21 @@ module iw_tb;
     end
     wait_idle(600);
 
+    // first free slot
     grant = uop_issue_cycle[at(producer)] - 3;
     wake = uop_wake_cycle[at(producer)];
-    $display("retire held: producer entry %0d granted in cycle %0d for slot %0d, done at the head and queued from %0d to %0d, broadcast in %0d",
-             entry, grant, grant + 3, held_from, held_to, wake);
+    free = grant + 3;
+    while (free < TRACE - 1 && trace_single[free - 1] == 4'b1111) begin
+      free++;
+    end
+    $display("retire held: producer entry %0d granted in cycle %0d for slot %0d, done at the oldest and queued from %0d to %0d, broadcast in %0d on port %0d, first free slot in %0d",
+             entry, grant, grant + 3, held_from, held_to, wake, uop_wake_port[at(producer)], free);
     $display("retire held: first lane after the hold in %0d, producer reported in %0d (retired in %0d), head past it in %0d, rewrite of its register completed in %0d and reported in %0d",
              first_report, uop_report_cycle[at(producer)], uop_report_cycle[at(producer)] - 2, head_moved,
              uop_complete_cycle[at(rewrite)], uop_report_cycle[at(rewrite)]);
-    if (held_from < 0 || held_to - held_from < 4 || wake <= grant + 3) begin
-      fail("retire held: the producer was never done at the head for several cycles with its result displaced");
+    if (held_from < 0 || held_to - held_from < 4 || wake != free) begin
+      fail($sformatf("retire held: result broadcast in cycle %0d, expected the first free slot in %0d after a hold of several cycles",
+                     wake, free));
     end else begin
       if (held_to != wake - 1) begin
         fail($sformatf("retire held: result queued until cycle %0d, broadcast in %0d", held_to, wake));
@@ -2616,149 +2717,6 @@ module iw_tb;
     end
   endtask
 
-  // one latency-2 result displaced on port 0 by single-cycle grants in every cycle until its queue head ages, while
-  // its micro-op is done at the head
-  task automatic latency_starved_head();
-    int producer;
-    int bank0 [34];
-    int grant;
-    int free;
-    int wake;
-    int retire;
-    int displaced_before;
-    logic claimed;
-    slot_spec_t slots [4];
-    quiet_knobs();
-    wait_idle(600);
-    displaced_before = model.count_displaced_single;
-    for (int n = 0; n < ENTRIES / 4 + 2; n++) begin
-      for (int k = 0; k < 4; k++) begin
-        slots[k] = op(1 + (4 * n + k) % (REGS - 1), -1, -1, n == 0 && k == 0 ? 2 : 1);
-      end
-      bank0[n] = push_bundle(slots[0], slots[1], slots[2], slots[3]);
-    end
-    producer = bank0[0];
-    wait_idle(600);
-
-    // the first cycle after the grant in which port 0 grants no single-cycle micro-op
-    grant = uop_issue_cycle[at(producer)] - 3;
-    free = grant + 1;
-    do begin
-      claimed = 1'b0;
-      for (int n = 1; n < ENTRIES / 4 + 2; n++) begin
-        if (uop_issue_cycle[at(bank0[n])] - 3 == free) claimed = 1'b1;
-      end
-      if (claimed) free++;
-    end while (claimed);
-    wake = uop_wake_cycle[at(producer)];
-    retire = uop_report_cycle[at(producer)] - 2;
-    $display("starved head: entry %0d taken in cycle %0d, granted in %0d for slot %0d, done in %0d; port 0 granted single-cycle micro-ops up to %0d; broadcast in %0d, retired in %0d; %0d single-cycle results displaced",
-             uop_entry[at(producer)], uop_take_cycle[at(producer)], grant, grant + 2, uop_complete_cycle[at(producer)], free - 1,
-             wake, retire, model.count_displaced_single - displaced_before);
-    if (free <= grant + 1 + HEAD_WAIT || wake != grant + 2 + HEAD_WAIT) begin
-      fail($sformatf("starved head: result broadcast in cycle %0d, expected %0d ahead of single-cycle grants", wake,
-                     grant + 2 + HEAD_WAIT));
-    end
-    if (model.count_displaced_single == displaced_before) begin
-      fail("starved head: no single-cycle result was displaced by the aged head");
-    end
-    if (uop_complete_cycle[at(producer)] >= wake || retire != wake) begin
-      fail($sformatf("starved head: done in cycle %0d and broadcast in %0d, retired in %0d instead of the broadcast cycle",
-                     uop_complete_cycle[at(producer)], wake, retire));
-    end
-  endtask
-
-  // on every port a queue head ages while the grants of a stream claim every slot, and its aged slot meets claims
-  // of latency 2, of 3 and 1, and of 2 and 1 (variants 0 to 2), or a flush that squashes the grant of the aged
-  // cycle in that cycle (3) or as it leaves the queue a cycle later (4), or squashes the aged head with it (5)
-  task automatic latency_aged_slot();
-    int port;
-    int variant;
-    string pattern;
-    int uops [24];
-    int last;
-    int producer;
-    int grant;
-    int aged_cycle;
-    int displaced_before;
-    int single_before;
-    int aged_before;
-    int silent_before;
-    int squashed_before;
-    int expect_displaced;
-    int expect_single;
-    slot_spec_t spec;
-    slot_spec_t slots [4];
-    quiet_knobs();
-    for (int run = 0; run < 24; run++) begin
-      port = run / 6;
-      variant = run % 6;
-      wait_idle(600);
-      displaced_before = model.count_displaced;
-      single_before = model.count_displaced_single;
-      aged_before = model.count_aged_slots;
-      silent_before = model.count_silent_claims;
-      squashed_before = model.count_queue_squashed;
-
-      // one digit a grant on the port, in consecutive cycles; 0 is a micro-op without a result
-      pattern = variant < 3 ? "3" : (variant == 5 ? "02" : "2");
-      repeat (variant == 1 ? 16 : 18) pattern = {pattern, variant < 3 ? "2" : "1"};
-      case (variant)
-        0: pattern = {pattern, "0"};
-        1: pattern = {pattern, "311"};
-        2: pattern = {pattern, "1"};
-        default: ;
-      endcase
-      last = pattern.len() - 1;
-      for (int k = 0; k < 4; k++) begin
-        slots[k] = empty_slot();
-      end
-      for (int n = 0; n <= last; n++) begin
-        spec = pattern[n] == "0" ? op(-1, -1, -1, 1) : op(1 + n % (REGS - 1), -1, -1, int'(pattern[n] - "0"));
-        if (variant == 5 && n == 0) begin
-          spec.complete_delay = 8'd60;
-        end
-        slots[port] = spec;
-        uops[n] = push_bundle(slots[0], slots[1], slots[2], slots[3]);
-      end
-      producer = uops[variant == 5 ? 1 : 0];
-      hook_grant_uop = uops[last];
-      hook_grant_delay = variant == 4 ? 1 : 0;
-      hook_flush_uop = variant == 3 || variant == 4 ? uops[last - 1] : (variant == 5 ? uops[0] : -1);
-      hook_grant_cycle = -1;
-      wait_idle(600);
-
-      grant = uop_issue_cycle[at(producer)] - 3;
-      aged_cycle = hook_grant_cycle;
-      expect_displaced = variant == 1 || variant == 2 ? 3 : 2;
-      expect_single = variant == 0 ? 0 : 1;
-      $display("aged slot %0d port %0d: pattern %s, head granted in cycle %0d, aged in %0d, broadcast in %0d; last grant broadcast in %0d; displaced %0d (%0d single-cycle), aged slots %0d, silent slots %0d, squashed in the queue %0d",
-               variant, port, pattern, grant, aged_cycle, uop_wake_cycle[at(producer)], uop_wake_cycle[at(uops[last])],
-               model.count_displaced - displaced_before, model.count_displaced_single - single_before,
-               model.count_aged_slots - aged_before, model.count_silent_claims - silent_before,
-               model.count_queue_squashed - squashed_before);
-      if (aged_cycle != grant + last - (variant == 5 ? 1 : 0) || model.count_aged_slots - aged_before != 1 ||
-          model.count_displaced - displaced_before != expect_displaced ||
-          model.count_displaced_single - single_before != expect_single) begin
-        fail($sformatf("aged slot %0d port %0d: the head did not age in the cycle of the last grant, with its claims displaced", variant, port));
-      end
-      if (variant < 5 && uop_wake_cycle[at(producer)] != aged_cycle + 1) begin
-        fail($sformatf("aged slot %0d port %0d: aged head broadcast in cycle %0d, expected %0d", variant, port,
-                       uop_wake_cycle[at(producer)], aged_cycle + 1));
-      end
-      if ((variant == 1 || variant == 2) && uop_wake_cycle[at(uops[last])] <= aged_cycle + 1) begin
-        fail($sformatf("aged slot %0d port %0d: the single-cycle grant of the aged cycle was broadcast in cycle %0d", variant, port,
-                       uop_wake_cycle[at(uops[last])]));
-      end
-      if (variant >= 3 && (uop_wake_cycle[at(uops[last])] >= 0 || (variant == 5 && uop_wake_cycle[at(producer)] >= 0) ||
-          model.count_silent_claims - silent_before != (variant == 3 ? 0 : 1) ||
-          model.count_queue_squashed - squashed_before != (variant == 4 ? 0 : 1))) begin
-        fail($sformatf("aged slot %0d port %0d: a squashed result was broadcast, or the flush did not meet the aged slot as planned",
-                       variant, port));
-      end
-    end
-  endtask
-
   // grants of latency 3, 2 and 1 in consecutive cycles claim one slot on every port, and a flush meets them
   task automatic latency_pileup();
     int older;
@@ -2768,6 +2726,7 @@ module iw_tb;
     int grant;
     int squashed_before;
     int silent_before;
+    int full_before;
     int expect_third;
     int expect_second;
     int expect_single;
@@ -2777,6 +2736,7 @@ module iw_tb;
       wait_idle(600);
       squashed_before = model.count_queue_squashed;
       silent_before = model.count_silent_claims;
+      full_before = model.count_queue_full;
       held = op(-1, -1, -1, 1);
       held.hold = 1'b1;
       older = push_bundle(op(-1, -1, -1, 1), op(-1, -1, -1, 1), op(-1, -1, -1, 1), held);
@@ -2787,9 +2747,8 @@ module iw_tb;
         single = push_bundle(op(9, -1, -1, 1), op(10, -1, -1, 1), op(11, -1, -1, 1), op(12, -1, -1, 1));
       end
 
-      // the flush comes in the cycle that decides the shared slot or the one after, and squashes in turn the
-      // latency-1 row (0), the queued latency-2 results (1), both queued rows (2) or the latency-2 row that
-      // takes the slot when no latency-1 grant competes (3)
+      // the flush squashes the latency-1 row (variant 0), the queued latency-2 results (1), both queued rows (2)
+      // or the latency-2 row that the latency-3 row leaves in the queue (3)
       hook_grant_uop = variant < 3 ? single : second;
       hook_grant_delay = variant == 0 ? 0 : 1;
       case (variant)
@@ -2826,7 +2785,7 @@ module iw_tb;
           expect_single = grant + 1;
         end
         default: begin
-          expect_third = grant + 3;
+          expect_third = grant + 2;
           expect_second = -1;
           expect_single = -1;
         end
@@ -2835,380 +2794,110 @@ module iw_tb;
         int wake_single;
         wake_single = single < 0 ? -1 : uop_wake_cycle[at(single + p)];
         if (uop_wake_cycle[at(third + p)] != expect_third || uop_wake_cycle[at(second + p)] != expect_second ||
-            wake_single != expect_single) begin
-          fail($sformatf("slot pileup %0d port %0d: broadcasts of latency 3, 2, 1 in cycles %0d %0d %0d, expected %0d %0d %0d (grant in %0d)",
+            wake_single != expect_single || (expect_third >= 0 && uop_wake_port[at(third + p)] != p) ||
+            (expect_second >= 0 && uop_wake_port[at(second + p)] != p)) begin
+          fail($sformatf("slot pileup %0d port %0d: broadcasts of latency 3, 2, 1 in cycles %0d %0d %0d on ports %0d %0d, expected %0d %0d %0d on the own port (grant in %0d)",
                          variant, p, uop_wake_cycle[at(third + p)], uop_wake_cycle[at(second + p)], wake_single,
-                         expect_third, expect_second, expect_single, grant));
+                         uop_wake_port[at(third + p)], uop_wake_port[at(second + p)], expect_third, expect_second,
+                         expect_single, grant));
         end
       end
-      $display("slot pileup %0d: hooked grant in cycle %0d, queued results squashed %0d, slots taken by a squashed result %0d", variant,
-               grant, model.count_queue_squashed - squashed_before, model.count_silent_claims - silent_before);
-      if (model.count_queue_squashed - squashed_before != (variant == 1 || variant == 2 ? 4 : 0) ||
-          model.count_silent_claims - silent_before != (variant == 1 ? 0 : 4)) begin
+      $display("slot pileup %0d: hooked grant in cycle %0d, queued results squashed %0d, slots taken by a squashed result %0d, queue full %0d times",
+               variant, grant, model.count_queue_squashed - squashed_before, model.count_silent_claims - silent_before,
+               model.count_queue_full - full_before);
+      if (model.count_queue_squashed - squashed_before != (variant == 0 ? 0 : 4) ||
+          model.count_silent_claims - silent_before != (variant == 0 || variant == 2 ? 4 : 0) ||
+          (model.count_queue_full - full_before == 0) != (variant == 3)) begin
         fail($sformatf("slot pileup %0d: the flush did not meet the queue as planned", variant));
       end
     end
   endtask
 
-  // two displaced results wait on one port and a flush squashes either the head of the queue (younger than the flush
-  // point) or the result behind it (older head), in the cycle that a grant claims the next slot or one cycle later
+  // flush inside a full queue
   task automatic latency_queue_flush();
-    int port;
-    logic mirror;
     int delay;
-    int single;
-    int claim;
     int second;
     int third;
-    int survivor;
-    int victim;
-    int point;
-    int start;
+    int rows [4];
     int grant;
+    int point;
     int flush_cycle;
-    int queue_depth;
-    int head_entry;
-    int behind_entry;
-    int expect_wake;
-    int survivor_count;
-    int victim_count;
-    int port_count;
-    int port_first;
-    logic [7:0] survivor_tag;
-    logic [7:0] victim_tag;
-    string wake_cycles;
+    int squashed_before;
+    int silent_before;
+    int expect_wake [8];
+    int expect_port [8];
+    int id;
+    logic planned;
     slot_spec_t timer;
-    slot_spec_t slots [4];
     quiet_knobs();
-    for (int variant = 0; variant < 16; variant++) begin
-      port = variant % 4;
-      mirror = (variant / 4) % 2 == 1;
-      delay = variant / 8;
+    knob_has_dst = 1000;
+    for (int variant = 0; variant < 4; variant++) begin
+      delay = variant < 3 ? variant : 1;
       wait_idle(600);
+      squashed_before = model.count_queue_squashed;
+      silent_before = model.count_silent_claims;
 
-      // one load a slot, whose late tags release the port's latency-3, latency-2 and two single-cycle grants in
-      // consecutive cycles
-      for (int k = 0; k < 4; k++) begin
-        timer = op(1 + k, -1, -1, 0);
-        timer.late_delay = 8'(4 + k);
-        slots[k] = timer;
+      // the load's late tag releases the older latency-2 row one cycle after the latency-3 row is granted
+      timer = op(1, -1, -1, 0);
+      timer.late_delay = 8'd2;
+      void'(push_bundle(timer, op(-1, -1, -1, 1), op(-1, -1, -1, 1), op(-1, -1, -1, 1)));
+      second = push_bundle(op(2, 1, -1, 2), op(3, 1, -1, 2), op(4, 1, -1, 2), op(5, 1, -1, 2));
+      for (int n = 0; n < 3; n++) begin
+        void'(push_bundle(op(-1, -1, -1, 1), op(-1, -1, -1, 1), op(-1, -1, -1, 1), op(-1, -1, -1, 1)));
       end
-      void'(push_bundle(slots[0], slots[1], slots[2], slots[3]));
-
-      // the single-cycle micro-ops are the oldest, and the flush names the older of the two queued results
-      for (int k = 0; k < 4; k++) begin
-        slots[k] = empty_slot();
+      third = push_bundle(op(6, -1, -1, 3), op(7, -1, -1, 3), op(8, -1, -1, 3), op(9, -1, -1, 3));
+      for (int n = 0; n < 4; n++) begin
+        rows[n] = push_bundle(op(10 + 4 * n, -1, -1, 1), op(11 + 4 * n, -1, -1, 1), op(12 + 4 * n, -1, -1, 1),
+                              op(13 + 4 * n, -1, -1, 1));
       end
-      slots[port] = op(5, 3, -1, 1);
-      single = push_bundle(slots[0], slots[1], slots[2], slots[3]);
-      slots[port] = op(6, 4, -1, 1);
-      claim = push_bundle(slots[0], slots[1], slots[2], slots[3]);
-      if (mirror) begin
-        slots[port] = op(8, 1, -1, 3);
-        third = push_bundle(slots[0], slots[1], slots[2], slots[3]);
-        slots[port] = op(7, 2, -1, 2);
-        second = push_bundle(slots[0], slots[1], slots[2], slots[3]);
-        survivor = third;
-        victim = second;
-      end else begin
-        slots[port] = op(7, 2, -1, 2);
-        second = push_bundle(slots[0], slots[1], slots[2], slots[3]);
-        slots[port] = op(8, 1, -1, 3);
-        third = push_bundle(slots[0], slots[1], slots[2], slots[3]);
-        survivor = second;
-        victim = third;
-      end
-      point = survivor;
-      hook_grant_uop = claim;
+      point = variant < 3 ? second + 1 : third + 1;
+      hook_grant_uop = rows[0];
       hook_grant_delay = delay;
       hook_flush_uop = point;
       hook_grant_cycle = -1;
-
-      // every broadcast of the two tags, and of the port once the survivor has gone
-      start = cycle;
-      flush_cycle = -1;
-      queue_depth = 0;
-      head_entry = -1;
-      behind_entry = -1;
-      survivor_count = 0;
-      victim_count = 0;
-      port_count = 0;
-      port_first = -1;
-      wake_cycles = "";
-      wait_state(survivor, STATE_WINDOW, 50);
-      wait_state(victim, STATE_WINDOW, 50);
-      survivor_tag = uop_dst_tag[at(survivor)];
-      victim_tag = uop_dst_tag[at(victim)];
-      while (!(hook_grant_cycle >= start && cycle >= hook_grant_cycle + 24) && cycle - start < 200) begin
-        next_cycle();
-        if (flush_valid && !flush_all && flush_cycle < 0) begin
-          flush_cycle = cycle;
-          queue_depth = model.queue_count[port];
-          head_entry = model.queue_entry[port][0];
-          behind_entry = model.queue_entry[port][1];
-        end
-        for (int p = 0; p < 4; p++) begin
-          if (dut_iss_wake_valid[p] === 1'b1 && dut_iss_wake_tag[8*p +: 8] === survivor_tag) begin
-            survivor_count++;
-            wake_cycles = $sformatf("%s %0d", wake_cycles, cycle);
-          end
-          if (dut_iss_wake_valid[p] === 1'b1 && dut_iss_wake_tag[8*p +: 8] === victim_tag && flush_cycle >= 0) begin
-            victim_count++;
-          end
-        end
-        if (survivor_count > 0 && dut_iss_wake_valid[port] === 1'b1 && dut_iss_wake_tag[8*port +: 8] !== survivor_tag) begin
-          port_count++;
-          if (port_first < 0) port_first = cycle;
-        end
-      end
       wait_idle(600);
 
       grant = hook_grant_cycle;
-      expect_wake = grant + 2 + (mirror ? 0 : delay);
-      $display("queue flush %0d port %0d: entries %0d (latency 3) and %0d (latency 2) queued at the flush of entry %0d in cycle %0d, last claim granted in %0d",
-               variant, port, head_entry, behind_entry, uop_entry[at(point)], flush_cycle, grant);
-      $display("queue flush %0d port %0d: survivor entry %0d tag %h broadcast in cycle%s, expected %0d only; squashed tag %h broadcast %0d times after the flush; port %0d broadcast %0d times from %0d to %0d after it",
-               variant, port, uop_entry[at(survivor)], survivor_tag, wake_cycles, expect_wake, victim_tag, victim_count,
-               port, port_count, expect_wake + 1, grant + 24);
-      if (grant < start || flush_cycle != grant + delay || queue_depth != 2 || head_entry != uop_entry[at(third)] ||
-          behind_entry != uop_entry[at(second)] || uop_wake_cycle[at(single)] != grant || uop_wake_cycle[at(claim)] != grant + 1) begin
-        fail($sformatf("queue flush %0d: the two results were not queued behind the planned grants at the flush", variant));
+      flush_cycle = grant + delay;
+      // a latency-3 micro-op squashed within two cycles of its grant never shows on its issue port
+      planned = (uop_issue_cycle[at(third)] < 0 || uop_issue_cycle[at(third)] - 3 == grant - 2) &&
+                uop_issue_cycle[at(second)] - 3 == grant - 1 && grant >= 0;
+      for (int k = 0; k < 8; k++) begin
+        expect_wake[k] = -1;
+        expect_port[k] = -1;
       end
-      if (survivor_count != 1 || uop_wake_cycle[at(survivor)] != expect_wake || victim_count != 0 || port_count != 0) begin
-        fail($sformatf("queue flush %0d: survivor broadcast %0d times (expected once, in %0d), squashed result %0d times, then %0d more on port %0d from cycle %0d",
-                       variant, survivor_count, expect_wake, victim_count, port_count, port, port_first));
-      end
-    end
-  endtask
 
-  // a bundle with a single micro-op, in the slot of its port
-  function automatic int push_on_port(int port, slot_spec_t spec);
-    slot_spec_t slots [4];
-    for (int k = 0; k < 4; k++) begin
-      slots[k] = empty_slot();
-    end
-    slots[port] = spec;
-    return push_bundle(slots[0], slots[1], slots[2], slots[3]);
-  endfunction
-
-  // a displaced result waits alone on one port and a second one joins behind it while a single-cycle grant takes
-  // the slot, then the first is done at the head (variant 0) or a flush between the two in age squashes the
-  // younger one, with the first result older in variants 1 and 2 and younger in 3 and 4
-  task automatic latency_queue_join();
-    int variant;
-    int port;
-    logic hold;
-    logic first_older;
-    int delay;
-    int first;
-    int second;
-    int middle;
-    int claims [7];
-    int older;
-    int younger;
-    int survivor;
-    int victim;
-    int first_entry;
-    int second_entry;
-    int start;
-    int grant;
-    int slot;
-    int queued_from;
-    int joined;
-    int flush_cycle;
-    int queue_depth;
-    int head_entry;
-    int behind_entry;
-    int held_from;
-    int held_to;
-    int head_moved;
-    int first_report;
-    int first_count;
-    int second_count;
-    int victim_count;
-    int port_count;
-    int port_first;
-    int claim_error;
-    logic [7:0] first_tag;
-    logic [7:0] second_tag;
-    logic [7:0] victim_tag;
-    string first_cycles;
-    string second_cycles;
-    slot_spec_t timer;
-    slot_spec_t slots [4];
-    quiet_knobs();
-    for (int run = 0; run < 20; run++) begin
-      variant = run / 4;
-      port = run % 4;
-      hold = variant == 0;
-      first_older = variant < 3;
-      delay = 2 - variant % 2;
-      wait_idle(600);
-
-      // late tags in consecutive cycles release the first result (latency 3), the second (latency 3) and the
-      // head of a chain of single-cycle micro-ops, each of which takes the port's next slot
-      for (int k = 0; k < 4; k++) begin
-        slots[k] = empty_slot();
-      end
-      for (int k = 0; k < 3; k++) begin
-        timer = op(1 + k, -1, -1, 0);
-        timer.late_delay = 8'(10 + k);
-        slots[k] = timer;
-      end
-      void'(push_bundle(slots[0], slots[1], slots[2], slots[3]));
-
-      // for the hold the first result is the oldest micro-op, otherwise the chain is older than both results
-      middle = -1;
-      if (hold) begin
-        first = push_on_port(port, op(4, 1, -1, 3));
-        second = push_on_port(port, op(5, 2, -1, 3));
-      end
-      claims[0] = push_on_port(port, op(6, 3, -1, 1));
-      for (int k = 1; k < 7; k++) begin
-        claims[k] = push_on_port(port, op(6 + k, 5 + k, -1, 1));
-      end
-      if (!hold && first_older) begin
-        first = push_on_port(port, op(4, 1, -1, 3));
-        middle = push_on_port(port, op(-1, -1, -1, 1));
-        second = push_on_port(port, op(5, 2, -1, 3));
-      end else if (!hold) begin
-        second = push_on_port(port, op(5, 2, -1, 3));
-        middle = push_on_port(port, op(-1, -1, -1, 1));
-        first = push_on_port(port, op(4, 1, -1, 3));
-      end
-      older = first_older ? first : second;
-      younger = first_older ? second : first;
-      survivor = older;
-      victim = younger;
-      if (!hold) begin
-        hook_grant_uop = claims[1];
-        hook_grant_delay = delay;
-        hook_flush_uop = middle;
-      end
-      hook_grant_cycle = -1;
-
-      wait_state(younger, STATE_WINDOW, 60);
-      wait_state(claims[6], STATE_WINDOW, 60);
-      first_entry = uop_entry[at(first)];
-      second_entry = uop_entry[at(second)];
-      first_tag = uop_dst_tag[at(first)];
-      second_tag = uop_dst_tag[at(second)];
-      victim_tag = uop_dst_tag[at(victim)];
-      start = cycle;
-      queued_from = -1;
-      joined = -1;
-      flush_cycle = -1;
-      queue_depth = 0;
-      head_entry = -1;
-      behind_entry = -1;
-      held_from = -1;
-      held_to = -1;
-      head_moved = -1;
-      first_report = -1;
-      first_count = 0;
-      second_count = 0;
-      victim_count = 0;
-      port_count = 0;
-      port_first = -1;
-      first_cycles = "";
-      second_cycles = "";
-      while (!(uop_issue_cycle[at(first)] >= 0 && cycle >= uop_issue_cycle[at(first)] + 27) && cycle - start < 200) begin
-        next_cycle();
-
-        // queue of the port as the cycle starts
-        if (queued_from < 0 && model.queue_count[port] == 1 && model.queue_entry[port][0] == first_entry) begin
-          queued_from = cycle;
-        end
-        if (joined < 0 && model.queue_count[port] == 2 && model.queue_entry[port][0] == first_entry &&
-            model.queue_entry[port][1] == second_entry) begin
-          joined = cycle;
-        end
-        if (flush_valid && !flush_all && flush_cycle < 0) begin
-          flush_cycle = cycle;
-          queue_depth = model.queue_count[port];
-          head_entry = model.queue_entry[port][0];
-          behind_entry = model.queue_entry[port][1];
-        end
-
-        // retire of the first result
-        if (hold && model.head == first_entry && model.done[first_entry] && model.queued(first_entry)) begin
-          if (held_from < 0) held_from = cycle;
-          held_to = cycle;
-        end
-        if (held_from >= 0 && head_moved < 0 && model.head != first_entry) begin
-          head_moved = cycle;
-        end
-        if (held_from >= 0 && first_report < 0 && cycle >= held_from + 2 && dut_ret_valid !== 4'b0000) begin
-          first_report = cycle;
-        end
-
-        // broadcasts of the two tags, and of the port once the survivor has gone
-        for (int p = 0; p < 4; p++) begin
-          if (dut_iss_wake_valid[p] === 1'b1 && dut_iss_wake_tag[8*p +: 8] === first_tag) begin
-            first_count++;
-            first_cycles = $sformatf("%s %0d", first_cycles, cycle);
-          end
-          if (dut_iss_wake_valid[p] === 1'b1 && dut_iss_wake_tag[8*p +: 8] === second_tag) begin
-            second_count++;
-            second_cycles = $sformatf("%s %0d", second_cycles, cycle);
-          end
-          if (dut_iss_wake_valid[p] === 1'b1 && dut_iss_wake_tag[8*p +: 8] === victim_tag && flush_cycle >= 0) begin
-            victim_count++;
-          end
-        end
-        if (uop_wake_cycle[at(survivor)] >= 0 && cycle > uop_wake_cycle[at(survivor)] + int'(hold) &&
-            dut_iss_wake_valid[port] === 1'b1) begin
-          port_count++;
-          if (port_first < 0) port_first = cycle;
-        end
-      end
-      wait_idle(600);
-
-      // the first result is granted in cycle grant, the second and the chain in the cycles after, and the port's
-      // slots stay claimed up to the chain's last, so the queue's head goes in the next slot
-      grant = uop_issue_cycle[at(first)] - 3;
-      slot = grant + 10;
-      claim_error = 0;
-      for (int k = 0; k < 7; k++) begin
-        if (uop_issue_cycle[at(claims[k])] != grant + 5 + k || uop_wake_cycle[at(claims[k])] != grant + 3 + k) begin
-          claim_error++;
-        end
-      end
-      if (hold) begin
-        $display("queue join hold port %0d: entry %0d granted in cycle %0d, queued alone from %0d; entry %0d joined behind it in %0d under a single-cycle claim",
-                 port, first_entry, grant, queued_from, second_entry, joined);
-        $display("queue join hold port %0d: entry %0d done at the head and held from %0d to %0d, broadcast in cycle%s, head past it in %0d, first lane in %0d, reported in %0d; entry %0d broadcast in cycle%s, reported in %0d",
-                 port, first_entry, held_from, held_to, first_cycles, head_moved, first_report, uop_report_cycle[at(first)],
-                 second_entry, second_cycles, uop_report_cycle[at(second)]);
-        if (grant < start || queued_from != grant + 3 || joined != grant + 4 || claim_error != 0 ||
-            uop_issue_cycle[at(second)] != grant + 4) begin
-          fail($sformatf("queue join hold port %0d: the second result did not join the queued first one as planned", port));
-        end
-        if (first_count != 1 || uop_wake_cycle[at(first)] != slot || second_count != 1 || uop_wake_cycle[at(second)] != slot + 1 ||
-            port_count != 0) begin
-          fail($sformatf("queue join hold port %0d: results broadcast in%s and%s, expected %0d and %0d, then %0d more on the port from %0d",
-                         port, first_cycles, second_cycles, slot, slot + 1, port_count, port_first));
-        end
-        if (held_from != grant + 5 || held_to != slot - 1 || head_moved != slot + 1 || first_report != slot + 2 ||
-            uop_report_cycle[at(first)] != slot + 2 || uop_report_cycle[at(second)] != slot + 3) begin
-          fail($sformatf("queue join hold port %0d: expected the hold from %0d to %0d, the head to move in %0d and the results reported in %0d and %0d",
-                         port, grant + 5, slot - 1, slot + 1, slot + 2, slot + 3));
-        end
+      // survivors in queue order
+      if (variant < 3) begin
+        expect_wake[4] = flush_cycle + 2;
+        expect_port[4] = 0;
+        expect_wake[5] = flush_cycle + 2;
+        expect_port[5] = 1;
       end else begin
-        $display("queue join flush %0d port %0d: entries %0d and %0d queued at the flush of entry %0d in cycle %0d (first result granted in %0d, queued alone from %0d, joined in %0d)",
-                 variant, port, head_entry, behind_entry, uop_entry[at(middle)], flush_cycle, grant, queued_from, joined);
-        $display("queue join flush %0d port %0d: survivor entry %0d tag %h broadcast in cycle%s, expected %0d only; squashed entry %0d tag %h broadcast %0d times after the flush; port %0d broadcast %0d times after the survivor",
-                 variant, port, uop_entry[at(survivor)], uop_dst_tag[at(survivor)], first_older ? first_cycles : second_cycles,
-                 slot, uop_entry[at(victim)], victim_tag, victim_count, port, port_count);
-        if (grant < start || queued_from != grant + 3 || joined != grant + 4 || claim_error != 0 ||
-            flush_cycle != grant + 3 + delay || queue_depth != 2 || head_entry != first_entry || behind_entry != second_entry) begin
-          fail($sformatf("queue join flush %0d port %0d: the two results were not queued in order at the flush", variant, port));
+        expect_wake[0] = flush_cycle + 2;
+        expect_port[0] = 0;
+        expect_wake[1] = flush_cycle + 2;
+        expect_port[1] = 1;
+        for (int k = 4; k < 8; k++) begin
+          expect_wake[k] = flush_cycle + 2 + (k >= 6);
+          expect_port[k] = (k - 2) % 4;
         end
-        if ((first_older ? first_count : second_count) != 1 || uop_wake_cycle[at(survivor)] != slot || victim_count != 0 ||
-            uop_state[at(victim)] != STATE_SQUASHED || port_count != 0) begin
-          fail($sformatf("queue join flush %0d port %0d: survivor broadcast in cycle %0d (expected %0d only), squashed result %0d times, then %0d more on the port from %0d",
-                         variant, port, uop_wake_cycle[at(survivor)], slot, victim_count, port_count, port_first));
+      end
+      $display("queue flush %0d: latency-2 row granted in cycle %0d, single-cycle rows from %0d, flush of entry %0d in %0d; squashed in the queue %0d, silent slots %0d",
+               variant, uop_issue_cycle[at(second)] - 3, grant, uop_entry[at(point)], flush_cycle,
+               model.count_queue_squashed - squashed_before, model.count_silent_claims - silent_before);
+      if (!planned) begin
+        fail($sformatf("queue flush %0d: the rows were not granted in consecutive cycles as planned", variant));
+      end
+      for (int k = 0; k < 8; k++) begin
+        id = k < 4 ? third + k : second + k - 4;
+        if (uop_wake_cycle[at(id)] != expect_wake[k] || (expect_port[k] >= 0 && uop_wake_port[at(id)] != expect_port[k])) begin
+          fail($sformatf("queue flush %0d: latency-%0d result of port %0d broadcast in cycle %0d on port %0d, expected %0d on port %0d",
+                         variant, k < 4 ? 3 : 2, k % 4, uop_wake_cycle[at(id)], uop_wake_port[at(id)], expect_wake[k], expect_port[k]));
         end
+      end
+      if (model.count_queue_squashed - squashed_before != (variant < 3 ? 6 : 2) || model.count_silent_claims - silent_before != 4) begin
+        fail($sformatf("queue flush %0d: the flush did not meet the queue as planned", variant));
       end
     end
   endtask
@@ -3216,23 +2905,19 @@ module iw_tb;
   // latency classes on every port, displaced results from every entry, and dependents of each class
   task automatic test_latency();
     int displaced_before;
-    int depth_two_before;
+    int full_before;
     int third_entries;
     int second_entries;
     int holds_before;
     int hold_flushes_before;
     int order [4];
     slot_spec_t slots [4];
-    latency_stream();
     latency_retire_held();
-    latency_starved_head();
-    latency_aged_slot();
     latency_pileup();
     latency_queue_flush();
-    latency_queue_join();
     quiet_knobs();
     displaced_before = model.count_displaced;
-    depth_two_before = model.count_queue_two;
+    full_before = model.count_queue_full;
     order[0] = 3;
     order[1] = 2;
     order[2] = 1;
@@ -3259,10 +2944,10 @@ module iw_tb;
       third_entries += int'(model.displaced_seen[e][1]);
       second_entries += int'(model.displaced_seen[e][0]);
     end
-    $display("displaced results %0d, queue depth two reached %0d times; entries displaced with latency 3: %0d, latency 2: %0d, of %0d",
-             model.count_displaced - displaced_before, model.count_queue_two - depth_two_before, third_entries, second_entries, ENTRIES);
-    if (third_entries != ENTRIES || second_entries != ENTRIES || model.count_queue_two == depth_two_before) begin
-      fail("some entries never had a displaced result, or no queue reached depth two");
+    $display("displaced results %0d, queue full %0d times; entries displaced with latency 3: %0d, latency 2: %0d, of %0d",
+             model.count_displaced - displaced_before, model.count_queue_full - full_before, third_entries, second_entries, ENTRIES);
+    if (third_entries != ENTRIES || second_entries != ENTRIES || model.count_queue_full == full_before) begin
+      fail("some entries never had a displaced result, or the queue never held eight");
     end
 
     knob_slot_valid = 900;
@@ -3304,6 +2989,7 @@ module iw_tb;
     knob_mispredict = 20;
     knob_flush_random = 30;
     knob_flush_all = 5;
+    knob_hold_flush = 500;
     generate_limit = generated + 600;
     generate_random = 1'b1;
     while (generated < generate_limit || queue_count > 0 || held_valid) begin
@@ -4147,8 +3833,8 @@ module iw_tb;
     $display("COVERAGE mispredicts=%0d configs=%0d duplicates=%0d ignored_completions=%0d grant_collisions=%0d withheld_late=%0d kept_matches=%0d dispatch_matches=%0d flush_with_take=%0d flush_with_completion=%0d",
              count_mispredicts, count_configs, count_duplicates, count_spurious, count_grant_collisions, count_withheld_late,
              model.count_kept_matches, model.count_dispatch_matches, count_flush_with_take, count_flush_with_complete);
-    $display("COVERAGE displaced=%0d queue_depth_two=%0d queue_squashed=%0d silent_claims=%0d late_broadcasts=%0d retire_held_by_queue=%0d withdrawn_bundles=%0d disabled_slot_bubbles=%0d commits_after_flush_all=%0d",
-             model.count_displaced, model.count_queue_two, model.count_queue_squashed, model.count_silent_claims,
+    $display("COVERAGE displaced=%0d queue_full=%0d queue_squashed=%0d silent_claims=%0d late_broadcasts=%0d retire_held_by_queue=%0d withdrawn_bundles=%0d disabled_slot_bubbles=%0d commits_after_flush_all=%0d",
+             model.count_displaced, model.count_queue_full, model.count_queue_squashed, model.count_silent_claims,
              count_late_wakes, model.count_retire_holds, count_withdrawn, count_disabled_bubbles, count_recovered_commits);
     points = 0;
     for (int e = 0; e < ENTRIES; e++) begin
@@ -4160,8 +3846,8 @@ module iw_tb;
         squash_cases[c] += int'(model.squash_seen[e][c]);
       end
     end
-    $display("COVERAGE aged_slots=%0d displaced_single_cycle=%0d late_single_cycle_broadcasts=%0d",
-             model.count_aged_slots, model.count_displaced_single, count_late_single);
+    $display("COVERAGE other_port_broadcasts=%0d longest_wait=%0d deepest_queue=%0d", count_other_port, longest_wait,
+             model.count_queue_peak);
     $display("COVERAGE squashed_entries beyond_flush_point=%0d below_head=%0d across_wrap=%0d", squash_cases[0], squash_cases[1], squash_cases[2]);
     $display("COVERAGE flush_points=%0d/%0d taken_racing_broadcast=%0d taken_racing_late=%0d held_through_broadcast=%0d held_through_late=%0d held_three_cycles=%0d",
              points, ENTRIES, count_race_wake, count_race_late, count_held_wake, count_held_late, count_long_hold);
