@@ -6,7 +6,7 @@ include flow/handoff.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all ci bench mutants coverage early reset-sim reset-sim-fault queue-bound queue-bound-fault bench-rule-fault bench-late-rule-fault bench-96 macro-lib
+.PHONY: all ci bench mutants coverage early reset-sim reset-sim-fault queue-bound queue-bound-fault bench-rule-fault bench-late-rule-fault bench-flush-rule-fault bench-96 macro-lib
 .PHONY: power-sources layout-image signoff signoff-run own-checks m7-check m7-check-fault vt-check vt-check-fault final-floorplan-check
 
 SIGNOFF := signoff run signoff/iw.toml -j 6
@@ -35,7 +35,7 @@ early: place macro-lib
 
 # everything that runs on each landing
 ci: mutants early check-floorplan-fault reset-sim reset-sim-fault queue-bound queue-bound-fault bench-rule-fault \
-  bench-late-rule-fault bench-96
+  bench-late-rule-fault bench-flush-rule-fault bench-96
 
 check-floorplan-fault: place
 
@@ -162,6 +162,15 @@ bench-late-rule-fault: bench-rule-fault
 	@grep -q '^BENCH FAIL' build/bench-rule-fault/late.log && ! grep -q '^BENCH PASS' build/bench-rule-fault/late.log \
 	  || { echo "bench-late-rule-fault: the run did not end in BENCH FAIL"; exit 1; }
 	@echo "bench-late-rule-fault: the bench refused the late tag of a retired load"
+
+bench-flush-rule-fault: bench-rule-fault
+	build/bench-rule-fault/obj/bench +test=exception +break_rule=flush_completed +period_ns=1.25 \
+	  > build/bench-rule-fault/flush.log 2>&1 || true
+	@grep -m1 'sender: flush_entry' build/bench-rule-fault/flush.log \
+	  || { tail -5 build/bench-rule-fault/flush.log; echo "bench-flush-rule-fault: the flush of a completed micro-op was not reported"; exit 1; }
+	@grep -q '^BENCH FAIL' build/bench-rule-fault/flush.log && ! grep -q '^BENCH PASS' build/bench-rule-fault/flush.log \
+	  || { echo "bench-flush-rule-fault: the run did not end in BENCH FAIL"; exit 1; }
+	@echo "bench-flush-rule-fault: the bench refused the flush of a completed micro-op"
 
 # the workload at the smallest window that the architects accept; the bench may not override the design's parameter,
 # since the sign-off runs on netlists have none, so the design's default is changed in a copy of its top instead

@@ -347,6 +347,10 @@ module iw_tb #(
   int hook_retire_uop;
   int hook_retire_fired;
   int hook_retire_point;
+  int hook_stop_uop;
+  logic hook_stop_complete;
+  int hook_stop_fired;
+  int hook_stop_span;
   int hook_commit_uop;
   int hook_commit_delay;
   int hook_commit_cycle;
@@ -356,6 +360,7 @@ module iw_tb #(
   int flush_all_due;
   logic request_outside;
   int late_break_id;
+  logic flush_rule_broken;
 
   // late tags owed by the load pipeline
   int late_queue_id [LATE_QUEUE];
@@ -553,6 +558,7 @@ module iw_tb #(
     hook_grant_uop = -1;
     hook_fire_cycle = NEVER;
     hook_retire_uop = -1;
+    hook_stop_uop = -1;
     hook_commit_uop = -1;
     flush_all_cycle = NEVER;
     for (int e = 0; e < ENTRIES; e++) begin
@@ -1205,6 +1211,20 @@ module iw_tb #(
     end
   endfunction
 
+  // first entry from an age on whose micro-op the sender has not completed, or -1
+  function automatic int open_entry(int first_age);
+    int entry;
+    int id;
+    for (int a = first_age; a < model.occupancy; a++) begin
+      entry = (model.head + a) % ENTRIES;
+      id = entry_uop[entry];
+      if (id >= 0 && is_live(id) && uop_entry[at(id)] == entry && uop_state[at(id)] != STATE_DONE) begin
+        return entry;
+      end
+    end
+    return -1;
+  endfunction
+
   // flush choice: the oldest point wins, and flush_all over all
   function automatic void plan_flush();
     logic want_all;
@@ -1263,19 +1283,38 @@ module iw_tb #(
       end
     end
 
-    // retire hook: flush in the cycle the named entry retires, at that entry or at another
-    if (hook_retire_uop >= 0 && is_live(hook_retire_uop)) begin
+    // retire hook: flush at another micro-op in the cycle that the named entry retires
+    if (hook_retire_uop >= 0 && is_live(hook_retire_uop) && hook_retire_point >= 0 && is_live(hook_retire_point)) begin
       entry = uop_entry[at(hook_retire_uop)];
       if (in_window(entry) && age_of(entry) < model.retire_span) begin
-        if (hook_retire_point >= 0 && is_live(hook_retire_point)) begin
-          entry = uop_entry[at(hook_retire_point)];
-        end
+        entry = uop_entry[at(hook_retire_point)];
         if (age_of(entry) < best_age) begin
           best_age = age_of(entry);
           best_entry = entry;
         end
         hook_retire_uop = -1;
         hook_retire_fired++;
+      end
+    end
+
+    // stop hook: flush at the named micro-op in the cycle that retire stops at it, so that the entries ahead of it
+    // retire beside the flush; it may complete in that cycle, but never before
+    if (hook_stop_uop >= 0 && is_live(hook_stop_uop)) begin
+      r = at(hook_stop_uop);
+      entry = uop_entry[r];
+      if (uop_state[r] == STATE_ISSUED && cycle > uop_issue_cycle[r] && in_window(entry) &&
+          age_of(entry) == model.retire_span) begin
+        if (age_of(entry) < best_age) begin
+          best_age = age_of(entry);
+          best_entry = entry;
+        end
+        if (hook_stop_complete) begin
+          uop_hold[r] = 1'b0;
+          uop_complete_due[r] = cycle;
+        end
+        hook_stop_span = model.retire_span;
+        hook_stop_uop = -1;
+        hook_stop_fired++;
       end
     end
 
@@ -1310,8 +1349,8 @@ module iw_tb #(
       want_all = 1'b1;
     end
     if (model.occupancy > 0 && chance(knob_flush_random)) begin
-      entry = (model.head + below(model.occupancy)) % ENTRIES;
-      if (age_of(entry) < best_age) begin
+      entry = open_entry(below(model.occupancy));
+      if (entry >= 0 && age_of(entry) < best_age) begin
         best_age = age_of(entry);
         best_entry = entry;
       end
@@ -1327,6 +1366,18 @@ module iw_tb #(
             best_age = a;
             best_entry = entry;
           end
+          break;
+        end
+      end
+    end
+
+    // +break_rule=flush_completed names a completed micro-op once, which the sender check must catch
+    if (break_rule == "flush_completed" && !flush_rule_broken && !want_all) begin
+      for (int a = model.occupancy - 1; a >= 0; a--) begin
+        entry = (model.head + a) % ENTRIES;
+        if (entry_uop[entry] >= 0 && is_live(entry_uop[entry]) && uop_state[at(entry_uop[entry])] == STATE_DONE) begin
+          best_entry = entry;
+          flush_rule_broken = 1'b1;
           break;
         end
       end
@@ -1531,6 +1582,18 @@ module iw_tb #(
     for (int j = 0; j < sent_complete_count; j++) begin
       if (!is_live(sent_complete_id[j]) || uop_state[at(sent_complete_id[j])] != STATE_ISSUED) begin
         fail($sformatf("sender: completion for micro-op %0d, which is squashed or not issued", sent_complete_id[j]));
+      end
+    end
+
+    // a flush point in the window is a micro-op that the sender has not completed before this cycle
+    if (flush_valid && !flush_all && in_window(int'(flush_entry))) begin
+      int id;
+      id = entry_uop[flush_entry];
+      if (id < 0 || !is_live(id) || uop_entry[at(id)] != int'(flush_entry)) begin
+        fail($sformatf("sender: flush_entry %0d names no micro-op in the window", flush_entry));
+      end else if (uop_state[at(id)] == STATE_DONE) begin
+        fail($sformatf("sender: flush_entry %0d names micro-op %0d, which completed in cycle %0d", flush_entry, id,
+                       uop_complete_cycle[at(id)]));
       end
     end
   endfunction
@@ -2073,6 +2136,9 @@ module iw_tb #(
     hook_grant_ports = 4'b0000;
     hook_retire_fired = 0;
     hook_retire_point = -1;
+    hook_stop_complete = 1'b0;
+    hook_stop_fired = 0;
+    hook_stop_span = -1;
     hook_commit_delay = 1;
     hook_commit_cycle = -1;
     hook_resume = 1'b0;
@@ -2113,6 +2179,7 @@ module iw_tb #(
     count_ignored_takes = 0;
     count_represented = 0;
     late_break_id = -1;
+    flush_rule_broken = 1'b0;
     for (int l = 0; l < 4; l++) begin
       consumers_by_class[l] = 0;
     end
@@ -2355,10 +2422,107 @@ module iw_tb #(
     if (model.count_queue_peak > 8) begin
       fail($sformatf("queue starve: %0d results waited for a slot at once", model.count_queue_peak));
     end
+    queue_starve_rows();
   endtask
 
-  // latency-2 result in a single-cycle stream
-  task automatic dependent_displaced_stream();
+  // a row of three-cycle and a row of two-cycle micro-ops, whose eight results all come due in a slot that the
+  // single-cycle rows behind them take, so they fill the queue
+  task automatic queue_starve_rows();
+    int period;
+    int repeats;
+    int first_bundle;
+    int first_uop;
+    int uops;
+    int id;
+    int start_cycle;
+    int end_cycle;
+    int from_cycle;
+    int to_cycle;
+    int taken;
+    int issued;
+    int retired;
+    int broadcasts;
+    int unbroadcast;
+    int deepest;
+    int longest;
+    int late;
+    int r;
+    slot_spec_t slots [4];
+    quiet_knobs();
+    wait_idle(600);
+    period = 32;
+    repeats = 24;
+    uops = 4 * period * repeats;
+    first_bundle = count_taken_bundles;
+    first_uop = -1;
+    start_cycle = cycle;
+    deepest = 0;
+    for (int n = 0; n < period * repeats; n++) begin
+      for (int k = 0; k < 4; k++) begin
+        slots[k] = op(1 + (4 * n + k) % (REGS - 1), -1, -1, n % period == 0 ? 3 : (n % period == 1 ? 2 : 1));
+      end
+      while (queue_count > QUEUE - 8) begin
+        @(tick_done);
+        if (model.queue_count > deepest) deepest = model.queue_count;
+      end
+      id = push_bundle(slots[0], slots[1], slots[2], slots[3]);
+      if (first_uop < 0) first_uop = id;
+    end
+    while (queue_count > 0 || held_valid || live_uops > 0 || owed_wakes > 0) begin
+      @(tick_done);
+      if (model.queue_count > deepest) deepest = model.queue_count;
+    end
+    wait_idle(600);
+    end_cycle = cycle;
+
+    // every result broadcast once, and no other broadcast in the phase
+    broadcasts = 0;
+    for (int c = start_cycle; c <= end_cycle && c < TRACE; c++) begin
+      for (int p = 0; p < 4; p++) begin
+        broadcasts += int'(trace_wake[c][p]);
+      end
+    end
+    unbroadcast = 0;
+    longest = 0;
+    for (id = first_uop; id < first_uop + uops; id++) begin
+      r = at(id);
+      if (uop_wake_cycle[r] < 0 || uop_state[r] != STATE_RETIRED) begin
+        unbroadcast++;
+      end else begin
+        late = uop_wake_cycle[r] - (uop_issue_cycle[r] - 3 + int'(uop_latency[r]));
+        if (late > longest) longest = late;
+      end
+    end
+
+    // whole repeats after the window has filled, up to the last two
+    from_cycle = bundle_take_cycle[first_bundle + 4 * period];
+    to_cycle = bundle_take_cycle[first_bundle + (repeats - 2) * period];
+    taken = 0;
+    issued = 0;
+    retired = 0;
+    for (int c = from_cycle; c < to_cycle; c++) begin
+      taken += trace_taken[c];
+      issued += trace_issued[c];
+      retired += trace_retired[c];
+    end
+    $display("queue starve rows: cycles %0d to %0d, %0d results and %0d broadcasts, deepest queue %0d, longest wait %0d slots",
+             from_cycle, to_cycle, uops, broadcasts, deepest, longest);
+    $display("queue_starve rows: dispatch %0.3f issue %0.3f retire %0.3f a cycle", real'(taken) / real'(to_cycle - from_cycle),
+             real'(issued) / real'(to_cycle - from_cycle), real'(retired) / real'(to_cycle - from_cycle));
+    if (unbroadcast > 0 || broadcasts != uops) begin
+      fail($sformatf("queue starve rows: %0d of %0d results not broadcast or not retired, %0d broadcasts", unbroadcast, uops,
+                     broadcasts));
+    end
+    if (deepest != 8 || longest == 0) begin
+      fail($sformatf("queue starve rows: deepest queue %0d and longest wait %0d slots, expected a queue of eight that waits",
+                     deepest, longest));
+    end
+  endtask
+
+  // latency-2 micro-op A in a stream of single-cycle ones, where slot 1 of each bundle reads slot 0 of the bundle
+  // before; with independent set, slot 1 of the bundle after A reads nothing
+  task automatic dependent_displaced_stream(logic independent);
+    string name;
     int lead;
     int length;
     int uops [64];
@@ -2367,16 +2531,21 @@ module iw_tb #(
     int producer;
     int dependent;
     int single;
+    int expect_dependent;
     int producer_grant;
     int dependent_grant;
     int blocked;
     int late_pairs;
     quiet_knobs();
     wait_idle(600);
+    name = independent ? "independent" : "dependent";
     lead = 4;
-    length = 48;
+
+    // the independent stream ends before A, held in the queue, can fill a window of 96 behind it
+    length = independent ? 28 : 48;
     for (int n = 0; n < length; n++) begin
-      uops[n] = push_bundle(op(1 + n % 8, -1, -1, n == lead ? 2 : 1), op(9 + n % 8, n == 0 ? -1 : 1 + (n - 1) % 8, -1, 1),
+      uops[n] = push_bundle(op(1 + n % 8, -1, -1, n == lead ? 2 : 1),
+                            op(9 + n % 8, n == 0 || (independent && n == lead + 1) ? -1 : 1 + (n - 1) % 8, -1, 1),
                             op(17 + n % 7, -1, -1, 1), op(24 + n % 7, -1, -1, 1));
     end
     wait_idle(1000);
@@ -2386,30 +2555,37 @@ module iw_tb #(
     first_take = uop_take_cycle[at(uops[0])];
     for (int n = 0; n < length; n++) begin
       if (uop_take_cycle[at(uops[n])] != first_take + n || uop_issue_cycle[at(uops[n])] != first_take + n + 4) begin
-        fail($sformatf("displaced stream: bundle %0d taken in cycle %0d and its slot 0 granted in %0d, expected %0d and %0d", n,
-                       uop_take_cycle[at(uops[n])], uop_issue_cycle[at(uops[n])] - 3, first_take + n, first_take + n + 1));
+        fail($sformatf("displaced stream, %s: bundle %0d taken in cycle %0d and its slot 0 granted in %0d, expected %0d and %0d",
+                       name, n, uop_take_cycle[at(uops[n])], uop_issue_cycle[at(uops[n])] - 3, first_take + n, first_take + n + 1));
         break;
       end
     end
 
     // both broadcasts
     single = uops[lead + 18];
-    $display("displaced stream: latency-2 micro-op granted in cycle %0d, broadcast in %0d on port %0d; single-cycle micro-op granted in %0d broadcast in %0d on port %0d, its dependent on port 1 in %0d",
-             grant, uop_wake_cycle[at(uops[lead])], uop_wake_port[at(uops[lead])], uop_issue_cycle[at(single)] - 3,
+    $display("displaced stream, %s: latency-2 micro-op granted in cycle %0d, broadcast in %0d on port %0d; single-cycle micro-op granted in %0d broadcast in %0d on port %0d, its dependent on port 1 in %0d",
+             name, grant, uop_wake_cycle[at(uops[lead])], uop_wake_port[at(uops[lead])], uop_issue_cycle[at(single)] - 3,
              uop_wake_cycle[at(single)], uop_wake_port[at(single)], uop_issue_cycle[at(single + 5)]);
     if (uop_wake_cycle[at(uops[lead])] < grant + 2 || uop_state[at(uops[lead])] != STATE_RETIRED) begin
-      fail("displaced stream: the latency-2 result was lost");
-    end
-    if (uop_issue_cycle[at(single)] - 3 != grant + 18 || uop_wake_cycle[at(single)] != grant + 19 || uop_wake_port[at(single)] != 0) begin
-      fail($sformatf("displaced stream: single-cycle micro-op granted in cycle %0d on port 0 broadcast in %0d on port %0d, expected %0d on port 0",
-                     uop_issue_cycle[at(single)] - 3, uop_wake_cycle[at(single)], uop_wake_port[at(single)], grant + 19));
+      fail($sformatf("displaced stream, %s: the latency-2 result was lost", name));
     end
 
-    // the latency-2 result's dependent takes port 1 in grant + 2, so every later link of the chain issues two
-    // cycles after its producer
-    if (uop_issue_cycle[at(single + 5)] != grant + 23 || uop_issue_port[at(single + 5)] != 1) begin
-      fail($sformatf("displaced stream: dependent of the single-cycle micro-op on port %0d in cycle %0d, expected port 1 in %0d",
-                     uop_issue_port[at(single + 5)], uop_issue_cycle[at(single + 5)], grant + 23));
+    // without a free slot during the stream, A waits for the first cycle after the last grants
+    if (independent && (uop_wake_cycle[at(uops[lead])] != grant + length - lead + 1 || uop_wake_port[at(uops[lead])] != 0)) begin
+      fail($sformatf("displaced stream, %s: latency-2 result broadcast in cycle %0d on port %0d, expected the first free slot in %0d on port 0",
+                     name, uop_wake_cycle[at(uops[lead])], uop_wake_port[at(uops[lead])], grant + length - lead + 1));
+    end
+    if (uop_issue_cycle[at(single)] - 3 != grant + 18 || uop_wake_cycle[at(single)] != grant + 19 || uop_wake_port[at(single)] != 0) begin
+      fail($sformatf("displaced stream, %s: single-cycle micro-op granted in cycle %0d on port 0 broadcast in %0d on port %0d, expected %0d on port 0",
+                     name, uop_issue_cycle[at(single)] - 3, uop_wake_cycle[at(single)], uop_wake_port[at(single)], grant + 19));
+    end
+
+    // A's dependent, woken on time, takes port 1 in grant + 2, so every later link of the chain issues two cycles
+    // after its producer; without it every link issues one cycle after its producer
+    expect_dependent = independent ? grant + 22 : grant + 23;
+    if (uop_issue_cycle[at(single + 5)] != expect_dependent || uop_issue_port[at(single + 5)] != 1) begin
+      fail($sformatf("displaced stream, %s: dependent of the single-cycle micro-op on port %0d in cycle %0d, expected port 1 in %0d",
+                     name, uop_issue_port[at(single + 5)], uop_issue_cycle[at(single + 5)], expect_dependent));
     end
 
     // port 1 dependents
@@ -2425,19 +2601,22 @@ module iw_tb #(
         if (grant_history[c % GRANTS][1] >= 0 && grant_history[c % GRANTS][1] < dependent) blocked++;
       end
       if (dependent_grant > producer_grant + 1) late_pairs++;
-      if (dependent_grant <= producer_grant || blocked != dependent_grant - producer_grant - 1) begin
-        fail($sformatf("displaced stream: dependent %0d granted in cycle %0d, its producer in %0d, port 1 held by older micro-ops in %0d cycles between",
-                       dependent, dependent_grant, producer_grant, blocked));
+      if (dependent_grant <= producer_grant || blocked != dependent_grant - producer_grant - 1 ||
+          (independent && dependent_grant != producer_grant + 1)) begin
+        fail($sformatf("displaced stream, %s: dependent %0d granted in cycle %0d, its producer in %0d, port 1 held by older micro-ops in %0d cycles between",
+                       name, dependent, dependent_grant, producer_grant, blocked));
       end
     end
-    $display("displaced stream: %0d of %0d dependents on port 1 waited for older ones after their producer", late_pairs, length - 2);
+    $display("displaced stream, %s: %0d of %0d dependents on port 1 waited for older ones after their producer", name,
+             late_pairs, length - 2);
   endtask
 
   // chains of single-cycle micro-ops
   task automatic test_dependent();
     slot_spec_t slots [4];
     quiet_knobs();
-    dependent_displaced_stream();
+    dependent_displaced_stream(1'b0);
+    dependent_displaced_stream(1'b1);
     for (int pattern = 0; pattern < 3; pattern++) begin
       for (int n = 0; n < 60; n++) begin
         for (int k = 0; k < 4; k++) begin
@@ -2474,17 +2653,20 @@ module iw_tb #(
     end
   endtask
 
-  // an exception or a mispredict in each retire lane, with completed micro-ops behind it
+  // an exception, a mispredict or a flush point in each retire lane, with completed micro-ops behind it
   task automatic test_exception();
     slot_spec_t slots [12];
     int base;
     int named;
+    int start;
     int exceptions_before;
     int mispredicts_before;
+    int stops_before;
     quiet_knobs();
     knob_has_dst = 700;
     exceptions_before = count_exceptions;
     mispredicts_before = count_mispredicts;
+    stops_before = hook_stop_fired;
     for (int variant = 0; variant < 3; variant++) begin
       for (int offset = 0; offset < 4; offset += 2) begin
         for (int lane = 0; lane < 4; lane++) begin
@@ -2500,7 +2682,7 @@ module iw_tb #(
               slots[named].mispredict = 1'b1;
               slots[named].hold = 1'b1;
             end
-            default: ;
+            default: slots[named].hold = 1'b1;
           endcase
 
           // a completed exception behind the flush point must become a plain bubble
@@ -2510,12 +2692,27 @@ module iw_tb #(
           base = push_bundle(slots[0], slots[1], slots[2], slots[3]);
           void'(push_bundle(slots[4], slots[5], slots[6], slots[7]));
           void'(push_bundle(slots[8], slots[9], slots[10], slots[11]));
+          // the flush point completes in the flush cycle at offset 0 and only after it at offset 2
           if (variant == 2) begin
-            hook_retire_uop = base + named;
+            hook_stop_uop = base + named;
+            hook_stop_complete = offset == 0;
           end
           wait_cycles(14);
           release_hold(base + offset);
-          release_hold(base + named);
+          if (variant < 2) begin
+            release_hold(base + named);
+          end else begin
+            start = cycle;
+            while (hook_stop_uop >= 0 && cycle - start < 20) begin
+              next_cycle();
+            end
+            if (hook_stop_uop >= 0 || hook_stop_span != (lane > 0 ? lane : offset)) begin
+              fail($sformatf("flush at micro-op %0d: %0d entries retired beside it, expected %0d", base + named, hook_stop_span,
+                             lane > 0 ? lane : offset));
+            end
+            hook_stop_uop = -1;
+            release_hold(base + named);
+          end
           for (int n = 0; n < 2; n++) begin
             void'(push_bundle(op(-1, -1, -1, 1), op(-1, -1, -1, 1), op(-1, -1, -1, 1), op(-1, -1, -1, 1)));
           end
@@ -2529,9 +2726,9 @@ module iw_tb #(
         end
       end
     end
-    $display("exceptions %0d, mispredict flushes %0d, flushes in a retire cycle %0d",
-             count_exceptions - exceptions_before, count_mispredicts - mispredicts_before, hook_retire_fired);
-    if (count_exceptions - exceptions_before != 8 || count_mispredicts - mispredicts_before != 8 || hook_retire_fired != 8) begin
+    $display("exceptions %0d, mispredict flushes %0d, flushes where retire stops %0d",
+             count_exceptions - exceptions_before, count_mispredicts - mispredicts_before, hook_stop_fired - stops_before);
+    if (count_exceptions - exceptions_before != 8 || count_mispredicts - mispredicts_before != 8 || hook_stop_fired - stops_before != 8) begin
       fail("not every exception, mispredict or retire-cycle flush happened");
     end
 
@@ -3550,13 +3747,18 @@ module iw_tb #(
       release_hold(base);
       wait_idle(600);
 
-      // and a flush point that retires in the flush cycle
-      fired = hook_retire_fired;
-      base = push_bundle(op(-1, -1, -1, 1), op(-1, -1, -1, 1), op(-1, -1, -1, 1), op(-1, -1, -1, 1));
-      hook_retire_uop = base + offset;
+      // and a flush point that completes in the cycle in which the entries ahead of it retire
+      for (int k = 0; k < 4; k++) begin
+        slots[k] = op(-1, -1, -1, 1);
+      end
+      slots[offset].hold = 1'b1;
+      fired = hook_stop_fired;
+      base = push_bundle(slots[0], slots[1], slots[2], slots[3]);
+      hook_stop_uop = base + offset;
+      hook_stop_complete = 1'b1;
       wait_idle(600);
-      if (hook_retire_fired != fired + 1) begin
-        fail("no flush in the retire cycle of its flush point");
+      if (hook_stop_fired != fired + 1 || hook_stop_span != offset) begin
+        fail($sformatf("flush at micro-op %0d: %0d entries retired beside it, expected %0d", base + offset, hook_stop_span, offset));
       end
     end
     push_config(ENTRIES, 4'b0000);
@@ -3603,7 +3805,8 @@ module iw_tb #(
 
   // nearly full window with the head at several places, flushes across the wrap
   task automatic test_full();
-    int heads [5];
+    int heads [7];
+    int gaps [7];
     int row;
     int offset;
     int base;
@@ -3613,6 +3816,8 @@ module iw_tb #(
     int second;
     int fired;
     slot_spec_t two_rows [8];
+    slot_spec_t held;
+    slot_spec_t last_slot;
     quiet_knobs();
     knob_has_dst = 300;
     heads[0] = 0;
@@ -3620,7 +3825,19 @@ module iw_tb #(
     heads[2] = 64;
     heads[3] = ENTRIES - 4;
     heads[4] = ENTRIES - 3;
-    for (int round = 0; round < 5; round++) begin
+    heads[5] = 32;
+    heads[6] = 8;
+
+    // entries from the head to the second held micro-op; the last two rounds retire one and two of them beside a
+    // flush that leaves the window too full to dispatch, with bit 4 of the head clear
+    gaps[0] = 0;
+    gaps[1] = 2;
+    gaps[2] = 3;
+    gaps[3] = 1;
+    gaps[4] = 2;
+    gaps[5] = 1;
+    gaps[6] = 2;
+    for (int round = 0; round < 7; round++) begin
       row = heads[round] / 4 * 4;
       offset = heads[round] % 4;
       wait_idle(600);
@@ -3632,7 +3849,7 @@ module iw_tb #(
       end
 
       // the oldest micro-op holds the head while the window fills, and a second one a few entries behind
-      second = round == 0 ? offset : offset + 1 + round % 3;
+      second = offset + gaps[round];
       for (int k = 0; k < 8; k++) begin
         two_rows[k] = op(-1, -1, -1, 1);
       end
@@ -3640,8 +3857,12 @@ module iw_tb #(
       two_rows[second].hold = 1'b1;
       base = push_bundle(two_rows[0], two_rows[1], two_rows[2], two_rows[3]);
       void'(push_bundle(two_rows[4], two_rows[5], two_rows[6], two_rows[7]));
+      // the youngest micro-op stays incomplete, so that it can be named as a flush point
+      last_slot = op(-1, -1, -1, 1);
+      last_slot.hold = 1'b1;
       for (int n = 2; n < ENTRIES / 4 + 1; n++) begin
-        void'(push_bundle(op(-1, -1, -1, 1), op(-1, -1, -1, 1), op(-1, -1, -1, 1), op(-1, -1, -1, 1)));
+        void'(push_bundle(op(-1, -1, -1, 1), op(-1, -1, -1, 1), op(-1, -1, -1, 1),
+                          n == ENTRIES / 4 - 1 ? last_slot : op(-1, -1, -1, 1)));
       end
       last_uop = base + ENTRIES - 1;
       wait_state(last_uop, STATE_WINDOW, 200);
@@ -3675,12 +3896,15 @@ module iw_tb #(
         end
       end
 
-      // the oldest entry as flush point squashes the rest, on both sides of the wrap
+      // the oldest entry as flush point squashes the rest, on both sides of the wrap, and the rows that refill the
+      // window stay incomplete for the next flush point
       request_uop = base + second;
       request_flush = 1'b1;
       next_cycle();
+      held = op(-1, -1, -1, 1);
+      held.hold = 1'b1;
       for (int n = 0; n < ENTRIES / 4; n++) begin
-        void'(push_bundle(op(-1, -1, -1, 1), op(-1, -1, -1, 1), op(-1, -1, -1, 1), op(-1, -1, -1, 1)));
+        void'(push_bundle(held, held, held, held));
       end
       do begin
         rows_before = count_taken_bundles;
@@ -3703,7 +3927,9 @@ module iw_tb #(
         fail("no row was taken after a flush freed part of the window");
       end
       release_hold(base + second);
+      holds_released = 1'b1;
       wait_idle(1000);
+      holds_released = 1'b0;
     end
     for (int c = 0; c < 3; c++) begin
       covered[c] = 0;
@@ -3715,12 +3941,16 @@ module iw_tb #(
       fail($sformatf("squash cases not covered at every entry: %0d %0d %0d", covered[0], covered[1], covered[2]));
     end
 
-    // random traffic around a nearly full window
+    // random traffic around a nearly full window, with every kind of flush and exceptions whatever the draw
     busy_knobs();
     knob_complete_min = 4;
     knob_complete_max = 30;
     knob_idle = 0;
     knob_slot_valid = 900;
+    knob_mispredict = between(10, 40);
+    knob_flush_random = between(4, 10);
+    knob_flush_outside = between(10, 20);
+    knob_exception = between(2, 8);
     generate_random = 1'b1;
     wait_cycles(2500);
     generate_random = 1'b0;
