@@ -595,10 +595,42 @@ Requests that meet
 Performance
 -----------
 
-With every micro-op ready at dispatch and completions returned promptly, the
-block sustains four dispatches, four issues and four retires a cycle. A
-single-cycle producer granted in cycle *t* always broadcasts in *t* + 1, so a
+With every micro-op ready at dispatch, a full bundle presented in every cycle
+and every completion returned in the cycle after the micro-op appears on its
+issue port, the block sustains four dispatches, four issues and four retires a
+cycle, to within 0.05 (at least 3.95 of each). This holds at 96 and at 128
+entries for latency classes drawn independently for each micro-op in the
+mixes below, which the testbench measures over 5,000 cycles.
+
+.. list-table:: Sustained rates (dispatch, issue, retire a cycle)
+   :header-rows: 1
+
+   * - Latency 1, 2, 3
+     - 128 entries
+     - 96 entries
+   * - 100%, 0, 0
+     - 4.000, 4.000, 4.000
+     - 4.000, 4.000, 4.000
+   * - 90%, 5%, 5%
+     - 3.998, 3.998, 3.990
+     - 3.975, 3.975, 3.974
+   * - 85%, 10%, 5%
+     - 4.000, 4.000, 3.997
+     - 3.995, 3.995, 3.990
+
+The rate falls below four only where single-cycle grants claim every slot of
+every enabled port while a longer result waits, so that the result holds
+retire until the window fills and dispatch stops. Two such patterns are
+measured, with the same conditions as above:
+
+- port 0 repeats one latency-2 micro-op and 32 of latency 1, and the other
+  ports grant latency 1 in every cycle: 3.667 a cycle at 96 and 128 entries;
+- a row of four latency-3 micro-ops, a row of four latency-2 micro-ops and 30
+  rows of latency 1, repeated: 3.657 a cycle at 96 and 128 entries.
+
+A single-cycle producer granted in cycle *t* always broadcasts in *t* + 1, so a
 dependent can be granted in *t* + 1 and appears on its issue port one cycle
-after its producer. Counting both
-ends, four cycles pass from the cycle in which the producer's tag is on
-``iss_wake_tag`` to the cycle in which the dependent is on its issue port.
+after its producer, unless an older ready micro-op of its bank takes the port
+in that cycle. Counting both ends, four cycles pass from the cycle in which the
+producer's tag is on ``iss_wake_tag`` to the cycle in which the dependent is on
+its issue port.

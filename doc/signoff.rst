@@ -237,11 +237,15 @@ in CI from the freeze on.
        after 16 cycles of waiting and sends that slot's claims to the queue
        (``iw_wakeup``, ``iw_issue``)
      - Review finding Q1. ``+test=queue_starve`` retired 3.667 micro-ops a
-       cycle against the specification's sustained four (at least 3.95),
-       and now retires 4.000. The outline is unchanged.
-
-The ageing adds 20 flops (a 4-bit counter and a flag a port). Its cost is a
-late broadcast for a single-cycle result whose slot goes to an aged queue
-head. No slot aged in the workload run or in the two random runs of the
-bench, so no single-cycle result was late there. In ``+test=queue_starve``
-each of the 30 aged slots delays one single-cycle result.
+       cycle against the specification's sustained four (at least 3.95).
+       The outline is unchanged.
+   * - One queue of at most eight for the two- and three-cycle results of
+       all ports, served by every free slot in port order, in place of the
+       per-port queues and their ageing, and the retire hold against that
+       queue (``iw_wakeup``, ``iw_issue``, ``iw_commit``)
+     - The ageing gave an aged head the slot of a single-cycle result, so a
+       dependent single-cycle operation could issue up to 40 cycles after its
+       producer, and with 90% single-cycle, 5% two-cycle and 5% three-cycle
+       micro-ops the block sustained 3.924 a cycle at 128 entries and 3.874
+       at 96. Both break requirements of the statement of work. The outline is
+       unchanged, and the placed design is at 48.88% (run 14).
