@@ -13,6 +13,10 @@ file mkdir $eco_dir
 set block [ord::get_db_block]
 set setup_margin $::env(IW_ECO_SETUP_MARGIN)
 
+# The flow's loader leaves the list of cells not to use to each stage's own script. Without it the repair can drive a
+# long wire with a delay cell such as HB1xp67.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # The flow's constraints leave scan_en free with a shift budget (flow/flow_scan_enable.sdc), so that the scan inputs
 # keep their hold checks. Setup is repaired and judged with scan_en at 0, as in the func mode and the M7 bus check,
 # and hold with scan_en free, as in both modes together.

@@ -37,28 +37,24 @@ module iw_wakeup (
 
   logic [3:0] claim2;
   logic [3:0] claim3;
-  logic [3:0] alive2;
-  logic [3:0] alive3;
   logic [3:0] due_later;
   logic [3:0] pending_valid;
   logic [3:0][7:0] pending_tag;
   logic [3:0][6:0] pending_entry;
-  logic [3:0] pending_squashed;
 
   logic [QUEUE-1:0] list_valid;
   logic [QUEUE-1:0][7:0] list_tag;
   logic [QUEUE-1:0][6:0] list_entry;
   logic [3:0] list_free;
   logic [2:0] list_taken;
-  logic [QUEUE-1:0] queue_squashed;
 
   logic [CANDIDATES-1:0] candidate_present;
-  logic [CANDIDATES-1:0] candidate_alive;
   logic [CANDIDATES-1:0][7:0] candidate_tag;
   logic [CANDIDATES-1:0][6:0] candidate_entry;
   logic [CANDIDATES-1:0][4:0] candidate_rank;
 
   logic [QUEUE-1:0] item_present;
+  logic [QUEUE-1:0] item_squashed;
   logic [QUEUE-1:0] item_alive;
   logic [QUEUE-1:0][7:0] item_tag;
   logic [QUEUE-1:0][6:0] item_entry;
@@ -67,23 +63,10 @@ module iw_wakeup (
   logic [3:0] early_alive;
   logic [3:0][7:0] early_tag;
 
-  // The flush of this cycle arrives late, so it never steers a tag: slots and the queue order are decided as
-  // if it were absent, and it only clears the valid bits of the slots that it squashes.
   for (genvar p = 0; p < 4; p++) begin : g_port
     assign claim2[p] = issue1_valid[p] & issue1_has_dst[p] & (issue1_latency[p] == 2'd2);
     assign claim3[p] = pending_valid[p];
-    assign alive2[p] = issue1_alive[p] & issue1_has_dst[p] & (issue1_latency[p] == 2'd2);
-    assign alive3[p] = pending_valid[p] & ~pending_squashed[p];
     assign due_later[p] = issue1_alive[p] & issue1_has_dst[p] & (issue1_latency[p] == 2'd3);
-
-    iw_squash_check u_pending_check (
-      .entry(pending_entry[p]),
-      .head(head),
-      .flush_entry(flush_entry),
-      .flush_all(flush_all),
-      .flush_kill(flush_kill),
-      .squashed(pending_squashed[p])
-    );
   end
 
   // The queue registers hold the last cycle's ranked list and the free slots that took its front. The items
@@ -97,33 +80,21 @@ module iw_wakeup (
       assign queued_valid[q] = list_valid[q];
     end
     assign queued_entry[q] = list_entry[q];
-
-    iw_squash_check u_queue_check (
-      .entry(list_entry[q]),
-      .head(head),
-      .flush_entry(flush_entry),
-      .flush_all(flush_all),
-      .flush_kill(flush_kill),
-      .squashed(queue_squashed[q])
-    );
   end
 
   // waiting results in order: the queue, then the claims of this cycle, latency 3 ahead of latency 2
   always_comb begin
     for (int q = 0; q < QUEUE; q++) begin
       candidate_present[q] = queued_valid[q];
-      candidate_alive[q] = queued_valid[q] & ~queue_squashed[q];
       candidate_tag[q] = list_tag[q];
       candidate_entry[q] = list_entry[q];
     end
 
     for (int p = 0; p < 4; p++) begin
       candidate_present[QUEUE+p] = claim3[p];
-      candidate_alive[QUEUE+p] = alive3[p];
       candidate_tag[QUEUE+p] = pending_tag[p];
       candidate_entry[QUEUE+p] = pending_entry[p];
       candidate_present[QUEUE+4+p] = claim2[p];
-      candidate_alive[QUEUE+4+p] = alive2[p];
       candidate_tag[QUEUE+4+p] = issue1_dst[p];
       candidate_entry[QUEUE+4+p] = issue1_entry[p];
     end
@@ -138,19 +109,32 @@ module iw_wakeup (
 
   always_comb begin
     item_present = '0;
-    item_alive = '0;
     item_tag = '0;
     item_entry = '0;
     for (int i = 0; i < QUEUE; i++) begin
       for (int c = i; c < CANDIDATES; c++) begin
         if (candidate_present[c] && candidate_rank[c] == 5'(i)) begin
           item_present[i] = 1'b1;
-          item_alive[i] = candidate_alive[c];
           item_tag[i] = candidate_tag[c];
           item_entry[i] = candidate_entry[c];
         end
       end
     end
+  end
+
+  // Every flush before this cycle has already cleared what it squashed, so the flush of this cycle, which
+  // arrives late, is applied to the ranked items and not to the candidates ahead of the compaction.
+  for (genvar i = 0; i < QUEUE; i++) begin : g_item
+    iw_squash_check u_item_check (
+      .entry(item_entry[i]),
+      .head(head),
+      .flush_entry(flush_entry),
+      .flush_all(flush_all),
+      .flush_kill(flush_kill),
+      .squashed(item_squashed[i])
+    );
+
+    assign item_alive[i] = item_present[i] & ~item_squashed[i];
   end
 
   // An enabled port whose slot no single-cycle grant claims carries the oldest waiting result that no lower port
