@@ -327,8 +327,9 @@ every case tried.
      - serious
      - The budget carries the row, with 85 ps left. Each port decodes the
        free slots below it straight into its item select, and the queue
-       registers keep the ranked list and the free slots, so neither the
-       claims nor the flush reach a queue register input.
+       registers keep the ranked list and the free slots, so no late claim
+       reaches a queue register input. The late flush is checked against
+       the ranked items after the compaction.
      - Setup at SS of run 14
    * - B2
      - Single-cycle claims can leave no slot free while longer results wait.

@@ -165,12 +165,18 @@ the oldest ready entry of its bank.
 The sixteen candidates (eight queued, four three-cycle and four two-cycle) are
 compacted by a running count of those present, and port *p* takes the item
 whose index is the number of free slots below *p*. The single-cycle claims
-come from the grants late in the cycle, beside the grant's tag. They count the
-free slots below each port, which selects one of the first four items, and
-they choose between that item and the grant's own tag ahead of the broadcast
-register. The same count shifts the leftover items into the queue registers.
+come from the grants late in the cycle, beside the grant's tag. Each port
+decodes the free slots below it straight into its item select and then
+chooses between that item and the grant's own tag ahead of the broadcast
+register. The queue registers keep the whole ranked list with the free-slot
+vector, and the items that free slots took are masked off in the next cycle
+instead of being shifted out, so no late claim reaches a queue register.
+
 A flush in the cycle steers no tag, and it only clears the valid bits of the
-results that it squashes.
+results that it squashes. Every earlier flush has already cleared its results
+from the queue and the delay lines, so the flush of the cycle, which arrives
+560 ps into it, is checked against the eight ranked items after the
+compaction rather than against the sixteen candidates ahead of it.
 
 A micro-op must not retire while its result waits in the queue, because its
 tag could then be freed and reused before the broadcast. ``iw_commit``
