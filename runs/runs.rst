@@ -239,6 +239,66 @@ record of each run that decided something sits beside this table.
      - 0 (router and deck)
      - 7,721 (52%)
      - ``13-eco-bus-view.rst``
+   * - 14a
+     - uncommitted first form of the shared queue
+     - global route, stopped
+     - -17.0 (clock tree, placement parasitics); -73.1 in the global-route repair (flow)
+     - -646 (flow)
+     - not read
+     - not read
+     - not run
+     - 7,782 after synthesis
+     - ``14-shared-queue.rst``
+   * - 14b
+     - d8da8d1
+     - placement, refused by the floorplan check (utilization 51.11%)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 7,693 placed
+     - ``14-shared-queue.rst``
+   * - 14
+     - 05674d3
+     - clock tree
+     - -5.1 (flow)
+     - not read
+     - -0.5 (flow)
+     - not run
+     - not run
+     - 7,322 placed (48.88%)
+     - ``14-shared-queue.rst``
+   * - 14
+     - 05674d3
+     - global route
+     - -16.5 (flow)
+     - not read
+     - +10.0 (flow)
+     - 0
+     - not run
+     - not read
+     - ``14-shared-queue.rst``
+   * - 14
+     - 05674d3
+     - detailed route, GDS; one ECO round, stopped
+     - -13.9 (flow); -12.0 in the M7 bus view after the ECO round
+     - not read
+     - +1.3 (flow)
+     - 0
+     - 0 (router)
+     - not read
+     - ``14-shared-queue.rst``
+   * - 15
+     - 004aa00
+     - from an empty build folder to GDS with the ECO rounds, sign-off (SIGNOFF FAIL: 11 open nets, record)
+     - +5.6
+     - 0
+     - +3.7
+     - 0
+     - 0 (router)
+     - 7,779
+     - ``14-shared-queue.rst``
 
 Cell area from the clock tree on is the flow's design area, memories included,
 except in the rows of runs 08 to 11 and the last rows of runs 12 and 13,
