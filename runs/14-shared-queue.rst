@@ -106,13 +106,15 @@ signoff-run``) ended in SIGNOFF FAIL, 24 passed::
    fail opens | 11 of 55288 signal nets open: _31124_ (place9745/A on M1 at 50.463 67.365 um does not reach place9746/A), ...
    SIGNOFF FAIL iw (not signed off): 24 passed; failed: routing, lvs, parasitics, record
 
-Parasitics and LVS fail on the same 11 nets, and the record check on the
+LVS fails on the same 11 open nets, parasitics on 11 nets without full
+parasitics that include them, and the record check on the
 workload's new length (14,033 cycles) and the wire length. Setup at SS is
 +5.6 ps, hold at FF +3.7 ps, a port register 27.4 ps from the mean, clock pin
 slew 50.5 ps at TT, static IR drop 2.15%, power 46.35 mW and 54,553 placed
-cells. ``make m7-bus-timing`` passed at +1.5 ps, the scan simulation and the
-floorplan check passed. ``make own-checks`` in full, ``make handoff`` and the
-layout picture were not run on this database.
+cells. ``make m7-bus-timing`` passed at +1.5 ps, and ``make vt-check`` (8.2% SLVT),
+the scan simulation and the floorplan check passed. The layout picture is
+drawn from this database. The other own checks, their fault cases and
+``make handoff`` were not run on it.
 
 What is left
 ------------

@@ -6,7 +6,7 @@ from four result tags and two late load tags, selects the oldest ready micro-op
 for each of four issue ports with cyclic segmented parallel-prefix trees, reads
 its payload from a two-port memory, and retires up to four micro-ops a cycle in
 order. It is built for 800 MHz on ASAP7 reduced to seven metal layers, with
-eight `fakeregfile_32x46` memories and 52,865 cells after synthesis (run 15).
+eight `fakeregfile_32x46` memories and 52,857 cells after synthesis (run 15, signoff command).
 
 ![iw layout by unit](runs/iw_layout.png)
 
@@ -37,10 +37,10 @@ typical-only view with a 10% derate, so it is an estimate.
 | uncertainty, derates, port budgets, drivers, loads | as specified | port registers within 27.4 ps of the mean at SS against 62.5 ps |
 | maximum transition | Liberty's limits | electrical passes |
 | clock pin slew at TT | <= 60 ps | 50.5 ps |
-| sustained throughput | >= 3.95 a cycle | dispatch 3.998, issue 3.998, retire 3.990 with 90% single-cycle, 5% two-cycle and 5% three-cycle micro-ops; 3.975, 3.975 and 3.974 at 96 entries (`make bench-96`); see below for the patterns that fall short |
+| sustained throughput | >= 3.95 a cycle | bench on the RTL of 004aa00: dispatch 3.998, issue 3.998, retire 3.990 with 90% single-cycle, 5% two-cycle and 5% three-cycle micro-ops; 3.975, 3.975 and 3.974 at 96 entries (`make bench-96`); see below for the patterns that fall short |
 | dependent issue gap | 1 cycle | 1, over every dependent of a single-cycle producer in a phase where results are displaced |
 | broadcast tag to dependent payload | <= 4 cycles | 4 |
-| SLVT share | <= 35% of instances | 8.2% (flow report) (`make vt-check`) |
+| SLVT share | <= 35% of instances | 8.2% of 54,553 cells (`make vt-check`) |
 | outline | 1.4:1, 48% starting utilization, fixed at freeze | 155.196 x 110.970 um (1.3985:1), 48.61% placed; goal on the die area passes |
 | pins | M4 and M5 by edge | 1,152 signal pins, none misplaced |
 | M7 reservation | every third track free | 0 shapes on 809 reserved tracks; with the top's buses on them, setup at SS +1.5 ps (`make m7-bus-timing`) |
@@ -48,10 +48,10 @@ typical-only view with a 10% derate, so it is an estimate.
 | static IR drop | <= 3% per rail, memories at 3 mW | 2.15% (15.0 mV) on the worse rail |
 | no shape above M7, DRC, LVS | clean | **fails**: 11 signal nets open (routing, LVS, parasitics); router 0 |
 | scan | eight chains | 8 chains, 5,913 flops, shifted through in simulation (`make scan-sim`) |
-| coverage | 90% of lines and branches | 100% and 100% |
-| mutants | 26 of 30, 14 of 20 | 28 of 30 and 17 of 20 killed |
+| coverage | 90% of lines and branches | 100% and 100% (signoff run of run 15) |
+| mutants | 26 of 30, 14 of 20 | 28 of 30 and 17 of 20 killed (signoff run of run 15) |
 | power | none set | 46.35 mW in the sustained workload, memories at 3 mW each |
-| hand-off views | abstract, timing model, pin order | not rebuilt for run 15 |
+| hand-off views | abstract, timing model, pin order | not rebuilt and not checked for run 15 (`make handoff` not run) |
 | sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (24 passed; routing, lvs, parasitics and record fail) |
 
 ## Status
@@ -71,7 +71,10 @@ Also open: the repeated code D1 to D8, four mutants that change a data
 register only while its valid is low and one in retire logic that legal
 traffic does not reach ([doc/verification.rst](doc/verification.rst)), the
 flow-script debts named in [runs/13-eco-bus-view.rst](runs/13-eco-bus-view.rst),
-and the integration notes' figures, which are still those of run 13.
+and the integration notes' figures, which are still those of run 13. Of the
+project's own checks only `make m7-bus-timing`, `make vt-check`,
+`make scan-sim` and the floorplan check ran on run 15, and they passed; the
+others and their fault cases were not run on it.
 
 ## Building
 
