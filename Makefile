@@ -6,7 +6,8 @@ include flow/handoff.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all ci bench mutants coverage early reset-sim reset-sim-fault queue-bound queue-bound-fault bench-rule-fault bench-late-rule-fault bench-flush-rule-fault bench-96 macro-lib
+.PHONY: all ci bench mutants coverage early reset-sim reset-sim-fault queue-bound queue-bound-fault bench-rule-fault bench-late-rule-fault bench-flush-rule-fault bench-96 macro-lib \
+  rates rates-fault
 .PHONY: power-sources layout-image signoff signoff-run own-checks m7-check m7-check-fault vt-check vt-check-fault final-floorplan-check
 
 SIGNOFF := signoff run signoff/iw.toml -j 6
@@ -35,7 +36,7 @@ early: place macro-lib
 
 # everything that runs on each landing
 ci: mutants early check-floorplan-fault reset-sim reset-sim-fault queue-bound queue-bound-fault bench-rule-fault \
-  bench-late-rule-fault bench-flush-rule-fault bench-96
+  bench-late-rule-fault bench-flush-rule-fault bench-96 rates rates-fault
 
 check-floorplan-fault: place
 
@@ -209,6 +210,42 @@ bench-96:
 	@! grep -q '^BENCH FAIL' build/bench-96/run.log && test "$$(grep -v '^- ' build/bench-96/run.log | tail -1)" = "BENCH PASS" \
 	  || { grep -m5 '^cycle' build/bench-96/run.log; echo "bench-96: the workload did not end in BENCH PASS"; exit 1; }
 	@echo "bench-96: the workload passed at 96 entries"
+
+# sustained rates at 128 and 96 entries over ten seeds, for the mixes of the performance table and for shares of
+# single-cycle micro-ops beyond it, from a run-time copy of the bench whose first workload mix is set at run time
+RATES_FILES = $(filter-out $(IW_ROOT)/rtl/iw.sv tb/iw_tb.sv,$(BENCH_FILES))
+RATES_JOBS ?= 8
+
+build/rates/iw_tb.sv: tb/iw_tb.sv scripts/rates_bench.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/rates_bench.py $< $@
+
+build/rates/96/iw.sv: rtl/iw.sv
+	@mkdir -p $(@D)
+	sed 's/parameter int ENTRIES = 128/parameter int ENTRIES = 96/' $< > $@
+	@grep -q 'parameter int ENTRIES = 96' $@ || { echo "rates: rtl/iw.sv has no ENTRIES default of 128"; rm -f $@; exit 1; }
+
+build/rates/128/iw.sv: rtl/iw.sv
+	@mkdir -p $(@D)
+	cp $< $@
+
+build/rates/%/obj/bench: build/rates/%/iw.sv build/rates/iw_tb.sv $(RATES_FILES)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module iw_tb -GENTRIES=$* \
+	  --Mdir build/rates/$*/obj -o bench $(RATES_FILES) build/rates/iw_tb.sv $< > build/rates/$*/build.log 2>&1 \
+	  || { tail -20 build/rates/$*/build.log; exit 1; }
+
+rates: build/rates/128/obj/bench build/rates/96/obj/bench scripts/sustained_rates.py tests/cases/sustained_mixes.txt
+	$(PYTHON_EXE) scripts/sustained_rates.py tests/cases/sustained_mixes.txt build/rates/rates.txt \
+	  --bench 128=build/rates/128/obj/bench --bench 96=build/rates/96/obj/bench --jobs $(RATES_JOBS)
+
+# a share beyond the stated range must be refused
+rates-fault: build/rates/96/obj/bench scripts/sustained_rates.py tests/cases/sustained_mixes_beyond.txt
+	@if $(PYTHON_EXE) scripts/sustained_rates.py tests/cases/sustained_mixes_beyond.txt build/rates/beyond.txt \
+	  --bench 96=build/rates/96/obj/bench --seeds 2 --jobs 2 > build/rates/beyond.log 2>&1; then \
+	  cat build/rates/beyond.log; echo "rates-fault: 99% single-cycle micro-ops at 96 entries held 3.95"; exit 1; fi
+	@grep -q 'below the sustained four a cycle (at least 3.95)' build/rates/beyond.log \
+	  || { cat build/rates/beyond.log; echo "rates-fault: the runs failed for another reason"; exit 1; }
+	@echo "rates-fault: the check refused 99% single-cycle micro-ops at 96 entries"
 
 # depth of the queue of waiting results against every grant sequence of the four ports
 queue-bound:

@@ -253,6 +253,27 @@ repeat while *Q* drains, so they run below the sustained four a cycle of the
 workload. The rates are printed without the ``FIGURE`` mark and are not held to
 a bar. A smaller window shortens the wait but not the loss.
 
+Single-cycle share
+------------------
+
+``make rates`` measures the workload's first phase at other latency mixes. The
+bench is locked, so ``scripts/rates_bench.py`` writes a run-time copy in which
+that phase takes its mix from ``+lat1``, ``+lat2`` and ``+lat3`` in thousandths
+and nothing else changes. The copy is built at 128 and at 96 entries, and every
+mix of ``tests/cases/sustained_mixes.txt`` runs with seeds 1 to 10. The mixes
+step the single-cycle share from 90% to 99% with the rest split evenly between
+latency 2 and 3, all at latency 2, or all at latency 3, and add the mixes of the
+performance table and two with more long results.
+
+A mix marked ``hold`` lies within the shares given under "Performance" in the
+interface document, and each of its runs must end in ``BENCH PASS``, so all
+three rates must reach 3.95. A mix marked ``measure`` lies beyond them, and its
+runs may also end with the phase's own failure below 3.95 and no other. Every
+run must print one rate line for its mix. The lowest of the three rates over
+the ten runs of each mix is written to ``build/rates/rates.txt``. ``make
+rates-fault`` holds 99% single-cycle micro-ops at 96 entries to 3.95, and the
+check must refuse it.
+
 Directed stream
 ---------------
 

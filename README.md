@@ -89,7 +89,7 @@ is not committed.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: function checks with mutants and coverage, the flow to placement, `signoff --early`, the floorplan check, the reset simulation, the queue-depth search and the bench's three sender checks, each with its fault case, and the workload at 96 entries |
+| `make ci` | the test command: function checks with mutants and coverage, the flow to placement, `signoff --early`, the floorplan check, the reset simulation, the queue-depth search, the bench's three sender checks and the sustained rates by single-cycle share, each with its fault case, and the workload at 96 entries |
 | `make place` | RTL to detailed placement on the derived seven-layer platform |
 | `make final` | on to clock tree, routing, fill, GDS and the ECO stage, whose database and GDS are the final ones |
 | `make signoff` | the whole `signoff` run on the final database, then the project's own checks |
@@ -99,6 +99,7 @@ is not committed.
 | `make hold-buffers` | every hold buffer of the final database (or of `IW_ODB`) by the path it serves |
 | `make bench` | the testbench on the RTL |
 | `make bench-96` | the sustained workload at 96 entries |
+| `make rates` | the sustained rates at 128 and 96 entries by share of single-cycle micro-ops, ten seeds a mix, in `build/rates/rates.txt` |
 | `make queue-bound` | the deepest queue of waiting results over every grant sequence |
 | `make layout-image` | the picture above, from the final database |
 
