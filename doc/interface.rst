@@ -600,9 +600,10 @@ and every completion returned in the cycle after the micro-op appears on its
 issue port, the block sustains four dispatches, four issues and four retires a
 cycle, to within 0.05 (at least 3.95 of each). This holds at 96 and at 128
 entries for latency classes drawn independently for each micro-op in the
-mixes below, which the testbench measures over 5,000 cycles.
+mixes below, which the testbench measures over 5,000 cycles after 300 cycles of
+traffic.
 
-.. list-table:: Sustained rates (dispatch, issue, retire a cycle)
+.. list-table:: Sustained rates (dispatch, issue, retire a cycle), the workload with seed 1 on commit 9d75ff9
    :header-rows: 1
 
    * - Latency 1, 2, 3
@@ -620,8 +621,62 @@ mixes below, which the testbench measures over 5,000 cycles.
 
 The rate falls below four only where single-cycle grants claim every slot of
 every enabled port while a longer result waits, so that the result holds
-retire until the window fills and dispatch stops. Two such patterns are
-measured, with the same conditions as above:
+retire until the window fills and dispatch stops. With latency classes drawn
+independently, this happens more often as the share of single-cycle micro-ops
+grows. A 96-entry window fills sooner, so it falls short of 3.95 at a lower
+share than a 128-entry one. The rate holds at least 3.95 in each of ten runs
+(seeds 1 to 10) up to the shares below, which were stepped by 1%.
+
+.. list-table:: Highest single-cycle share that holds 3.95 a cycle, make rates on commit 9d75ff9
+   :header-rows: 1
+
+   * - Latency of the other micro-ops
+     - 128 entries
+     - 96 entries
+   * - 2 and 3, evenly split
+     - 95%
+     - 92%
+   * - 2
+     - 95%
+     - 93%
+   * - 3
+     - 94%
+     - 91%
+
+One step beyond them, at least one of the ten runs falls below 3.95. With the
+rest evenly split, every run does from 97% at 128 entries and from 95% at 96.
+The table below gives the lowest of the three rates of each run, as its range
+over the ten runs.
+
+.. list-table:: Lowest rate a cycle at high single-cycle shares, make rates on commit 9d75ff9
+   :header-rows: 1
+
+   * - Latency 1, 2, 3
+     - 128 entries
+     - 96 entries
+   * - 92%, 4%, 4%
+     - 3.983 to 3.990
+     - 3.954 to 3.969
+   * - 93%, 3.5%, 3.5%
+     - 3.972 to 3.987
+     - 3.941 to 3.963
+   * - 95%, 2.5%, 2.5%
+     - 3.956 to 3.973
+     - 3.902 to 3.938
+   * - 96%, 2%, 2%
+     - 3.937 to 3.957
+     - 3.885 to 3.917
+   * - 97%, 1.5%, 1.5%
+     - 3.916 to 3.938
+     - 3.851 to 3.877
+   * - 98%, 1%, 1%
+     - 3.887 to 3.908
+     - 3.806 to 3.850
+   * - 99%, 0.5%, 0.5%
+     - 3.841 to 3.882
+     - 3.805 to 3.832
+
+Two fixed patterns, with the same conditions as above, fall further short:
 
 - port 0 repeats one latency-2 micro-op and 32 of latency 1, and the other
   ports grant latency 1 in every cycle: 3.667 a cycle at 96 and 128 entries;

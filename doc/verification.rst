@@ -414,5 +414,8 @@ Known weaknesses
   waiting bundle.
 - The rates of ``test=queue_starve`` are printed and not held to a bar. The
   longest wait of a result in *Q* is measured but not bounded by the bench.
+- ``make rates`` runs a run-time copy of the bench, so its figures are not
+  the sign-off bench's own. The shares are stepped by 1% over seeds 1 to 10,
+  and mixes beyond the stated shares are measured and not held to a rate.
 - ``make bench-96`` runs only the workload. The other eleven runs passed at
   96 entries on commit ``d60580a`` when started by hand on that build.

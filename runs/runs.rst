@@ -325,3 +325,5 @@ which was not made because the M7 bus check failed. Release 1.1 is run 13,
 built the same way from commit dd84a15 and signed off with ``--record`` and
 ``--release`` (``release-1.1.rst``). Run 16, from commit df5a7da, was built the same way
 and signed off with ``--record``; no release was made of it.
+The share of single-cycle micro-ops up to which the sustained rate holds was
+measured on the bench alone, without a layout (``rates-single-cycle.rst``).

@@ -37,7 +37,7 @@ typical-only view with a 10% derate, so it is an estimate.
 | uncertainty, derates, port budgets, drivers, loads | as specified | port registers within 27.5 ps of the mean at SS against 62.5 ps |
 | maximum transition | Liberty's limits | electrical passes |
 | clock pin slew at TT | <= 60 ps | 50.5 ps |
-| sustained throughput | >= 3.95 a cycle | bench (signoff run of run 16): dispatch 3.998, issue 3.998, retire 3.990 with 90% single-cycle, 5% two-cycle and 5% three-cycle micro-ops; 3.975, 3.975 and 3.974 at 96 entries (`make bench-96` in CI on a2002f2, same RTL); see below for the patterns that fall short |
+| sustained throughput | >= 3.95 a cycle | bench (signoff run of run 16): dispatch 3.998, issue 3.998, retire 3.990 with 90% single-cycle, 5% two-cycle and 5% three-cycle micro-ops; 3.975, 3.975 and 3.974 at 96 entries (`make bench-96` in CI on a2002f2, same RTL); the share of single-cycle micro-ops up to which the rate holds, and the patterns that fall short, are under "Performance" in [doc/interface.rst](doc/interface.rst) |
 | dependent issue gap | 1 cycle | 1, over every dependent of a single-cycle producer in a phase where results are displaced |
 | broadcast tag to dependent payload | <= 4 cycles | 4 |
 | SLVT share | <= 35% of instances | 8.2% of 54,553 cells (`make vt-check`, 4,463 SLVT) |
@@ -61,10 +61,11 @@ Run 16 is signed off (SIGNOFF PASS, `signoff run` on its final database, with
 broadcasts every single-cycle result in the cycle after its grant, and two-
 and three-cycle results share the free slots of all four ports through one
 queue of at most eight (see "Result-tag broadcast" in
-[doc/interface.rst](doc/interface.rst)). The sustained rates and the two
-patterns that fall short (3.667 and 3.657 a cycle) are under "Performance"
-there. Run 15's 11 open nets came from ECO rounds that made threshold swaps
-only and so routed nothing after the repair had taken wires off some nets;
+[doc/interface.rst](doc/interface.rst)). The sustained rates, the share of
+single-cycle micro-ops up to which they hold at each window size, and the two
+patterns that fall short are under "Performance" there. Run 15's 11 open nets
+came from ECO rounds that made threshold swaps only and so routed nothing
+after the repair had taken wires off some nets;
 the ECO stage now routes every such net again and mends any net that the
 extraction finds without full parasitics. `make own-checks` passed on run 16,
 every fault case included. No release was made of run 16; release 1.1
