@@ -196,12 +196,19 @@ bench-flush-rule-fault: bench-rule-fault
 
 # the workload at the smallest window that the architects accept; the bench may not override the design's parameter,
 # since the sign-off runs on netlists have none, so the design's default is changed in a copy of its top instead
-BENCH_96_FILES = $(filter-out $(IW_ROOT)/rtl/iw.sv,$(BENCH_FILES)) build/bench-96/iw.sv
+BENCH_96_FILES = $(filter-out $(IW_ROOT)/rtl/iw.sv,$(BENCH_FILES)) build/entries/96/iw.sv
 
-bench-96:
+build/entries/96/iw.sv: rtl/iw.sv
+	@mkdir -p $(@D)
+	sed 's/parameter int ENTRIES = 128/parameter int ENTRIES = 96/' $< > $@
+	@grep -q 'parameter int ENTRIES = 96' $@ || { echo "$@: rtl/iw.sv has no ENTRIES default of 128"; rm -f $@; exit 1; }
+
+build/entries/128/iw.sv: rtl/iw.sv
+	@mkdir -p $(@D)
+	cp $< $@
+
+bench-96: build/entries/96/iw.sv
 	@mkdir -p build/bench-96
-	sed 's/parameter int ENTRIES = 128/parameter int ENTRIES = 96/' rtl/iw.sv > build/bench-96/iw.sv
-	@grep -q 'parameter int ENTRIES = 96' build/bench-96/iw.sv || { echo "bench-96: rtl/iw.sv has no ENTRIES default of 128"; exit 1; }
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module iw_tb -GENTRIES=96 \
 	  --Mdir build/bench-96/obj -o bench $(BENCH_96_FILES) > build/bench-96/build.log 2>&1 \
 	  || { tail -20 build/bench-96/build.log; exit 1; }
@@ -220,16 +227,8 @@ build/rates/iw_tb.sv: tb/iw_tb.sv scripts/rates_bench.py
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) scripts/rates_bench.py $< $@
 
-build/rates/96/iw.sv: rtl/iw.sv
-	@mkdir -p $(@D)
-	sed 's/parameter int ENTRIES = 128/parameter int ENTRIES = 96/' $< > $@
-	@grep -q 'parameter int ENTRIES = 96' $@ || { echo "rates: rtl/iw.sv has no ENTRIES default of 128"; rm -f $@; exit 1; }
-
-build/rates/128/iw.sv: rtl/iw.sv
-	@mkdir -p $(@D)
-	cp $< $@
-
-build/rates/%/obj/bench: build/rates/%/iw.sv build/rates/iw_tb.sv $(RATES_FILES)
+build/rates/%/obj/bench: build/entries/%/iw.sv build/rates/iw_tb.sv $(RATES_FILES)
+	@mkdir -p build/rates/$*
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module iw_tb -GENTRIES=$* \
 	  --Mdir build/rates/$*/obj -o bench $(RATES_FILES) build/rates/iw_tb.sv $< > build/rates/$*/build.log 2>&1 \
 	  || { tail -20 build/rates/$*/build.log; exit 1; }
